@@ -12,6 +12,7 @@ VERILATOR ?= verilator
 include tools/tools.mk
 -include tools/sim.mk
 -include tb/bench.mk
+include tests/scan_shift.mk
 -include model/model.mk
 -include flow/flow.mk
 
@@ -51,6 +52,7 @@ help:
 	@echo 'equiv-slice-synth  the synthesized slice against the RTL'
 	@echo 'equiv-cluster      the synthesized top against the RTL'
 	@echo 'early                sign-off early checks of constraints on both levels'
+	@echo 'scan-shift           scan shift simulation of every chain on the stitched netlists of both levels'
 	@echo 'ci                   what CI runs on every landing'
 	@echo 'signoff              every level from a clean build to GDS, then the whole sign-off'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
