@@ -552,27 +552,29 @@ takes up to 7 clocks from taking a quad to returning its credit.
 Retire
 ~~~~~~
 
-An entry with the retire flag set is retired in a clock in which the quad
-passing from S3 to S4 makes no macro write and no quad of its tile is in S1, S2
-or S3. The retire writes the live metadata through S4 into the data macro and
-the first forwarding register, sets the way's dirty bit, and frees the entry at
-that same edge. A quad of the tile decided before the retire uses the entry, and
-one decided after it sees the retired metadata through the forwarding register
-or the macro, so no update is lost.
+An entry with the retire flag set is retired in a clock in which S3 holds no
+quad and no fill is written. The retire writes the live metadata through S4 into
+the data macro and the first forwarding register, sets the way's dirty bit, and
+frees the entry at that same edge. Quads of the tile may be in S1 and S2 at that
+edge. Their pending search is masked with the entries that are still valid, in
+S2 and again in S3, so a quad whose entry was freed on its way takes its tile
+as not pending. Its metadata is still exact, because a quad that was in S2 at
+the retire edge took a snapshot of the entry, which equals the retired metadata,
+and a later quad finds the retired metadata in a forwarding register or the
+macro. A freed entry can be allocated again only from the next edge on, by a
+quad that S3 then sees through the allocation of the quad ahead.
 
-To avoid starvation, when a flagged entry has waited 8 clocks, S1 issues
-nothing until the retire fires. The quads in S1 to S3 then drain, and the retire
-takes the first clock in which none of them holds its tile and S4 has no write.
-A hold of one clock is not enough: a quad of the tile every third clock keeps one
-of them in S1 to S3 in every clock, so the retire never fires and a flush never
-starts (counterexample MC-3 of the pipeline model).
+To avoid starvation, when a flagged entry has waited 8 clocks, S1 issues nothing
+for one clock. The gap reaches S3 two clocks later and the retire takes it. A
+fill written in that clock takes the gap instead, and the hold repeats 8 clocks
+later. The hold delays the quads behind it by one clock, so a hit queued behind
+it still meets the limit of 12 clocks (run ``bundle``).
 
-The hold stops the slice for up to four clocks, and a hit queued behind it is
-late by as much. With four quads of one bundle for the slice, such a hit waits
-up to 17 clocks against the limit of 12 (run ``bundle``). This is an open miss
-of the design. The intended fix lets the retire fire with quads of its tile in
-S1 and S2, and has S3 take a quad whose entry was freed at the S2 to S3 edge as
-one on a tile that is not pending, so that a one-clock hold suffices.
+An earlier rule blocked the retire while any quad of its tile was in S1 to S3.
+A hold of one clock could not then guarantee the retire (counterexample MC-3 of
+the pipeline model: a quad of the tile every third clock), and a hold until the
+retire fired cost up to four clocks and broke the hit-latency limit in run
+``bundle``.
 
 Misses
 ~~~~~~
@@ -1065,15 +1067,18 @@ pair of slices sharing a backing-store word, the backing store with its
 read-merge-write window, and L2. The pipeline model covers one slice cycle by
 cycle with its forwarding registers, pending table and intake buffer, and only
 the stalls and bypasses stated here: the S3 correction of the pending search,
-completions meeting quads in one clock, squash and replay, and the retire. Both
-check that tile bounds stay conservative, that no message arrives unexpected,
-that order is kept and that nothing deadlocks.
+completions meeting quads in one clock, squash and replay, and the retire with
+its valid masks and starvation hold. Both check that tile bounds stay
+conservative, that no message arrives unexpected, that order is kept and that
+nothing deadlocks.
 
-The models found four counterexamples, each a row of *Quadrille-HIZ design
-review* (MC-1 to MC-4) and a testbench case: the stale forwarding register of
-SR-3, the retire that lost a same-tile update of SR-2, the starved retire under
-a one-clock hold (fixed by holding issue until the retire fires), and the
-missing backing-store interlock of DR-9. The models pass with the rules stated
-here. Their sizes, run times, what they leave out (misses and fills in the
-pipeline model, reset and stencil in the message model, one pixel per tile) and
-what their writing required deciding are given in ``model/README.rst``.
+The models found five counterexamples, each a row of *Quadrille-HIZ design
+review* (MC-1 to MC-5): the stale forwarding register of SR-3, the retire that
+lost a same-tile update of SR-2, the starved retire under a one-clock hold with
+the earlier retire rule, the missing backing-store interlock of DR-9, and a quad
+that took another tile's freed and reallocated entry when its S2 match was not
+masked with the valid entries. MC-1 to MC-4 are testbench cases, and MC-5 has
+none. The models pass with the rules stated here. Their sizes, run times, what
+they leave out (misses and fills in the pipeline model, reset and stencil in the
+message model, one pixel per tile) and what their writing required deciding are
+given in ``model/README.rst``.

@@ -270,7 +270,6 @@ module hiz_slice
 
   // pending table
   logic [PENDING_ENTRIES-1:0] s1_match;
-  logic [PENDING_ENTRIES-1:0] s2_pending;
   logic [PENDING_ENTRIES-1:0] read_select;
   meta_t                      pending_meta;
   logic [PENDING_ENTRIES-1:0] s3_select;
@@ -287,9 +286,7 @@ module hiz_slice
   logic                       cpl_forward_valid;
   meta_t                      cpl_forward_meta;
   logic [WAYS-1:0]            query_pending;
-  logic [PENDING_ENTRIES-1:0] retire_blocked;
-
-  assign retire_blocked = (s1_match & {PENDING_ENTRIES{s1_valid}}) | (s2_pending & {PENDING_ENTRIES{s2_valid}});
+  logic [PENDING_ENTRIES-1:0] entry_valid;
 
   hiz_slice_pending #(
     .ENTRIES (PENDING_ENTRIES)
@@ -321,7 +318,6 @@ module hiz_slice
     .cpl_change     (cpl_change),
     .cpl_forward_valid (cpl_forward_valid),
     .cpl_forward_meta  (cpl_forward_meta),
-    .retire_blocked (retire_blocked),
     .retire_allow   (~s3_valid & ~fill_write),
     .retire_fire    (retire_fire),
     .retire_tile    (retire_tile),
@@ -330,7 +326,8 @@ module hiz_slice
     .marked_any     (marked_any),
     .starve_hold    (starve_hold),
     .query_set      (query_set),
-    .query_pending  (query_pending)
+    .query_pending  (query_pending),
+    .entry_valid    (entry_valid)
   );
 
   // S2 lookup
@@ -358,6 +355,7 @@ module hiz_slice
     .s1_index            (s1_index),
     .s1_quad             (s1_quad),
     .s1_match            (s1_match),
+    .entry_valid         (entry_valid),
     .squash              (squash_s3),
     .tag_word            (tag_word),
     .data_word           (data_word),
@@ -373,7 +371,6 @@ module hiz_slice
     .cpl_tile            (cpl_q.tile),
     .s2_valid            (s2_valid),
     .s2_tile             (s2_tile),
-    .s2_pending          (s2_pending),
     .miss                (miss),
     .s3_valid            (s3_valid),
     .s3_index            (s3_index),
@@ -409,6 +406,7 @@ module hiz_slice
     .s3_loose_change     (s3_loose_change),
     .s3_empty            (s3_empty),
     .s3_match            (s3_match),
+    .entry_valid         (entry_valid),
     .s3_near             (s3_near),
     .s3_near_cpl         (s3_near_cpl),
     .qmin                (qmin),

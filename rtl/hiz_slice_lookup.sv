@@ -12,6 +12,7 @@ module hiz_slice_lookup
   input  logic [2:0]         s1_index,
   input  quad_t              s1_quad,
   input  logic [ENTRIES-1:0] s1_match,
+  input  logic [ENTRIES-1:0] entry_valid,
   input  logic               squash,
 
   input  logic [63:0]        tag_word,
@@ -29,7 +30,6 @@ module hiz_slice_lookup
 
   output logic               s2_valid,
   output tile_t              s2_tile,
-  output logic [ENTRIES-1:0] s2_pending,
   output logic               miss,
 
   output logic               s3_valid,
@@ -52,6 +52,7 @@ module hiz_slice_lookup
   logic       s2_bank;
   logic       s2_back;
   logic [ENTRIES-1:0] s2_match;
+  logic [ENTRIES-1:0] s2_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,9 +97,9 @@ module hiz_slice_lookup
     end
   end
 
-  // add the allocation of the last edge
+  // drop an entry retired at the last edge, add the allocation of the last edge
   always_comb begin
-    s2_pending = s2_match;
+    s2_pending = s2_match & entry_valid;
     if (allocated && allocated_tile == s2_tile) begin
       s2_pending[allocated_index] = 1'b1;
     end

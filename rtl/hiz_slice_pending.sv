@@ -37,7 +37,6 @@ module hiz_slice_pending
   output logic               cpl_forward_valid,
   output meta_t              cpl_forward_meta,
 
-  input  logic [ENTRIES-1:0] retire_blocked,
   input  logic               retire_allow,
   output logic               retire_fire,
   output tile_t              retire_tile,
@@ -47,7 +46,8 @@ module hiz_slice_pending
   output logic               starve_hold,
 
   input  logic [SET_W-1:0]   query_set,
-  output logic [WAYS-1:0]    query_pending
+  output logic [WAYS-1:0]    query_pending,
+  output logic [ENTRIES-1:0] entry_valid
 );
 
   logic [ENTRIES-1:0]  valid;
@@ -206,7 +206,8 @@ module hiz_slice_pending
   logic [ENTRIES-1:0] retire_ready;
   logic [ENTRIES-1:0] retire_select;
 
-  assign retire_ready = valid & marked & ~retire_blocked & ~cpl_match;
+  assign retire_ready = valid & marked & ~cpl_match;
+  assign entry_valid = valid;
   assign marked_any = |(valid & marked);
 
   always_comb begin
@@ -233,8 +234,8 @@ module hiz_slice_pending
   end
 
   // retire starvation hold
-  // after 8 clocks of waiting, issue stops until the retire fires: a one-clock
-  // hold can fall while a quad of the tile is still in S2, and starve forever
+  // after 8 clocks of waiting, S1 issues nothing for one clock, and the retire
+  // takes the gap when it reaches S3
   logic [2:0] starve_count;
 
   always_ff @(posedge clk) begin
@@ -244,10 +245,9 @@ module hiz_slice_pending
     end else if (!marked_any || retire_fire) begin
       starve_count <= '0;
       starve_hold <= 1'b0;
-    end else if (starve_count == 3'd7) begin
-      starve_hold <= 1'b1;
     end else begin
       starve_count <= starve_count + 3'd1;
+      starve_hold <= starve_count == 3'd7;
     end
   end
 

@@ -16,6 +16,7 @@ module hiz_slice_update
   input  logic [2:0]         s3_loose_change,
   input  logic               s3_empty,
   input  logic [ENTRIES-1:0] s3_match,
+  input  logic [ENTRIES-1:0] entry_valid,
   input  logic               s3_near,
   input  logic               s3_near_cpl,
   input  logic [23:0]        qmin,
@@ -65,11 +66,12 @@ module hiz_slice_update
   output logic               hold_issue
 );
 
-  // add the allocation of the quad ahead
+  // A retire can free the entry at the edge that brings the quad into S3. The quad
+  // then keeps the retired metadata of its snapshot and takes its tile as not pending.
   logic pending;
 
   always_comb begin
-    pending_select = s3_match;
+    pending_select = s3_match & entry_valid;
     if (s3_near && allocated) begin
       pending_select[allocated_index] = 1'b1;
     end
