@@ -28,10 +28,13 @@ if {$design eq "hiz_cluster"} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $V8_CUT_PITCH
 }
 
-# memories: their M4 supply pins meet the M5 straps
+# memories: M5 straps at a fine pitch cross their M4 supply bars, which run the
+# macro's width, so that the macro's current leaves over many vias
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $MACRO_MASTERS \
   -halo [list $MACRO_PIN_HALO $MACRO_ROWS_HALO_Y $MACRO_PIN_HALO $MACRO_ROWS_HALO_Y]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $MACRO_M5_PITCH -offset $MACRO_M5_OFFSET
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # slices: their M6 supply pins meet the top's M7 straps
 if {$design eq "hiz_cluster"} {

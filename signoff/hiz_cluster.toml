@@ -1,4 +1,4 @@
-include = "signoff/hiz_cluster.limits.toml"
+include = ["signoff/hiz_cluster.limits.toml", "signoff/hiz_cluster.bumps.toml"]
 design = "designs/hiz_cluster.json"
 patience = 2
 
@@ -61,22 +61,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
 # Bumps stand 50 um apart on each rail, VSS half a pitch off VDD both ways, in
-# rows that fit the 299.4 x 245.7 um die. Each feeds the M9 strap under it: the
-# mesh has a 25 um pitch with 1.6 um straps whose centres lie at x = 6.76 + 25k
-# (VDD) and 4.16 + 25k (VSS), read from the routed top's DEF.
+# rows that fit the die. Each 16 um pad lands on the M9 straps of its rail under
+# it (6.25 um pitch, 1.6 um wide) and feeds them at points 2 um apart along the
+# pad. The points are written to hiz_cluster.bumps.toml by scripts/bump_sources.py
+# from the routed top's DEF (make bump-sources).
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [
-  ["M9", 6.76, 25.0], ["M9", 56.76, 25.0], ["M9", 106.76, 25.0], ["M9", 156.76, 25.0], ["M9", 206.76, 25.0], ["M9", 256.76, 25.0],
-  ["M9", 6.76, 75.0], ["M9", 56.76, 75.0], ["M9", 106.76, 75.0], ["M9", 156.76, 75.0], ["M9", 206.76, 75.0], ["M9", 256.76, 75.0],
-  ["M9", 6.76, 125.0], ["M9", 56.76, 125.0], ["M9", 106.76, 125.0], ["M9", 156.76, 125.0], ["M9", 206.76, 125.0], ["M9", 256.76, 125.0],
-  ["M9", 6.76, 175.0], ["M9", 56.76, 175.0], ["M9", 106.76, 175.0], ["M9", 156.76, 175.0], ["M9", 206.76, 175.0], ["M9", 256.76, 175.0],
-  ["M9", 6.76, 225.0], ["M9", 56.76, 225.0], ["M9", 106.76, 225.0], ["M9", 156.76, 225.0], ["M9", 206.76, 225.0], ["M9", 256.76, 225.0],
-]
-sources.VSS = [
-  ["M9", 29.16, 50.0], ["M9", 79.16, 50.0], ["M9", 129.16, 50.0], ["M9", 179.16, 50.0], ["M9", 229.16, 50.0], ["M9", 279.16, 50.0],
-  ["M9", 29.16, 100.0], ["M9", 79.16, 100.0], ["M9", 129.16, 100.0], ["M9", 179.16, 100.0], ["M9", 229.16, 100.0], ["M9", 279.16, 100.0],
-  ["M9", 29.16, 150.0], ["M9", 79.16, 150.0], ["M9", 129.16, 150.0], ["M9", 179.16, 150.0], ["M9", 229.16, 150.0], ["M9", 279.16, 150.0],
-  ["M9", 29.16, 200.0], ["M9", 79.16, 200.0], ["M9", 129.16, 200.0], ["M9", 179.16, 200.0], ["M9", 229.16, 200.0], ["M9", 279.16, 200.0],
-]
