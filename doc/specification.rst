@@ -552,23 +552,31 @@ takes up to 7 clocks from taking a quad to returning its credit.
 Retire
 ~~~~~~
 
-An entry with the retire flag set is retired in a clock in which S3 holds no
-quad and no fill is written. The retire writes the live metadata through S4 into
-the data macro and the first forwarding register, sets the way's dirty bit, and
-frees the entry at that same edge. Quads of the tile may be in S1 and S2 at that
-edge. Their pending search is masked with the entries that are still valid, in
-S2 and again in S3, so a quad whose entry was freed on its way takes its tile
-as not pending. Its metadata is still exact, because a quad that was in S2 at
-the retire edge took a snapshot of the entry, which equals the retired metadata,
-and a later quad finds the retired metadata in a forwarding register or the
-macro. A freed entry can be allocated again only from the next edge on, by a
-quad that S3 then sees through the allocation of the quad ahead.
+An entry with the retire flag set is retired in a clock in which no fill is
+written and S3 either holds no quad or holds an accepted quad of the entry's own
+tile that commits. The retire writes the live metadata through S4 into the data
+macro and the first forwarding register, sets the way's dirty bit, and frees the
+entry at that same edge. When it joins a quad in S3, the metadata written is
+that quad's result, which the quad also loads into the first forwarding
+register, and the quad itself writes nothing to the macro because its tile is
+still pending in that clock. Where several entries can retire, the first one at
+or after the entry that follows the last retire is taken, so no entry with the
+flag set waits behind entries flagged after it.
 
-To avoid starvation, when a flagged entry has waited 8 clocks, S1 issues nothing
-for one clock. The gap reaches S3 two clocks later and the retire takes it. A
-fill written in that clock takes the gap instead, and the hold repeats 8 clocks
-later. The hold delays the quads behind it by one clock, so a hit queued behind
-it still meets the limit of 12 clocks (run ``bundle``).
+Quads of the tile may be in S1 and S2 at the retire edge. Their pending search
+is masked with the entries that are still valid, in S2 and again in S3, so a
+quad whose entry was freed on its way takes its tile as not pending. Its
+metadata is still exact, because a quad that was in S2 at the retire edge took
+a snapshot of the entry or follows the joined quad through the first forwarding
+register, and a later quad finds the retired metadata in a forwarding register
+or the macro. A freed entry can be allocated again only from the next edge on,
+by a quad that S3 then sees through the allocation of the quad ahead.
+
+To avoid starvation, when an entry with the flag set has waited 8 clocks while
+S3 holds quads of other tiles, S1 issues nothing for one clock. The gap reaches
+S3 two clocks later and the retire takes it. A fill written in that clock takes
+the gap instead, and the hold repeats 8 clocks later. The hold delays the quads
+behind it by one clock.
 
 An earlier rule blocked the retire while any quad of its tile was in S1 to S3.
 A hold of one clock could not then guarantee the retire (counterexample MC-3 of
@@ -1072,13 +1080,15 @@ its valid masks and starvation hold. Both check that tile bounds stay
 conservative, that no message arrives unexpected, that order is kept and that
 nothing deadlocks.
 
-The models found five counterexamples, each a row of *Quadrille-HIZ design
-review* (MC-1 to MC-5): the stale forwarding register of SR-3, the retire that
+The models found six counterexamples, each a row of *Quadrille-HIZ design
+review* (MC-1 to MC-6): the stale forwarding register of SR-3, the retire that
 lost a same-tile update of SR-2, the starved retire under a one-clock hold with
-the earlier retire rule, the missing backing-store interlock of DR-9, and a quad
+the earlier retire rule, the missing backing-store interlock of DR-9, a quad
 that took another tile's freed and reallocated entry when its S2 match was not
-masked with the valid entries. MC-1 to MC-4 are testbench cases, and MC-5 has
-none. The models pass with the rules stated here. Their sizes, run times, what
-they leave out (misses and fills in the pipeline model, reset and stencil in the
-message model, one pixel per tile) and what their writing required deciding are
-given in ``model/README.rst``.
+masked with the valid entries, and, with two entries, a marked entry that lost
+the held gap to a lower entry marked later. MC-1 to MC-4 are testbench cases,
+and MC-5 and MC-6 have none. The models pass with the rules stated here, except
+for MC-6, which is open. Their sizes, run times, what they leave out (misses and
+fills in the pipeline model, reset and stencil in the message model, one pixel
+per tile) and what their writing required deciding are given in
+``model/README.rst``.

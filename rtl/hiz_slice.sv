@@ -319,6 +319,7 @@ module hiz_slice
     .cpl_forward_valid (cpl_forward_valid),
     .cpl_forward_meta  (cpl_forward_meta),
     .retire_allow   (~s3_valid & ~fill_write),
+    .retire_join    (~fill_write),
     .retire_fire    (retire_fire),
     .retire_tile    (retire_tile),
     .retire_way     (retire_way),

@@ -38,6 +38,7 @@ module hiz_slice_pending
   output meta_t              cpl_forward_meta,
 
   input  logic               retire_allow,
+  input  logic               retire_join,
   output logic               retire_fire,
   output tile_t              retire_tile,
   output logic [1:0]         retire_way,
@@ -203,24 +204,61 @@ module hiz_slice_pending
   end
 
   // retire choice
+  // A retire takes an empty S3, or joins an accepted quad of its own tile there and
+  // writes that quad's metadata, which the quad loads into the first forwarding register.
   logic [ENTRIES-1:0] retire_ready;
   logic [ENTRIES-1:0] retire_select;
+  logic [ENTRIES-1:0] retire_high;
+  logic [ENTRIES-1:0] retire_low;
+  logic               retire_with_quad;
+  logic [INDEX_W-1:0] retire_start;
+  logic [INDEX_W-1:0] retire_index;
 
-  assign retire_ready = valid & marked & ~cpl_match;
   assign entry_valid = valid;
   assign marked_any = |(valid & marked);
+  assign retire_with_quad = retire_join & s3_commit & s3_accept;
 
   always_comb begin
-    retire_select = '0;
+    retire_ready = '0;
+    if (retire_allow) begin
+      retire_ready = valid & marked & ~cpl_match;
+    end else if (retire_with_quad) begin
+      retire_ready = valid & marked & ~cpl_match & s3_select;
+    end
+  end
+
+  // round robin from the entry after the last retire, so that no flagged entry starves
+  always_comb begin
+    retire_high = '0;
+    retire_low = '0;
+    retire_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (retire_ready[i]) begin
-        retire_select = '0;
-        retire_select[i] = 1'b1;
+        retire_low = '0;
+        retire_low[i] = 1'b1;
+        if (INDEX_W'(i) >= retire_start) begin
+          retire_high = '0;
+          retire_high[i] = 1'b1;
+        end
+      end
+    end
+    retire_select = (|retire_high) ? retire_high : retire_low;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (retire_select[i]) begin
+        retire_index = INDEX_W'(i);
       end
     end
   end
 
-  assign retire_fire = retire_allow & (|retire_ready);
+  assign retire_fire = |retire_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_start <= '0;
+    end else if (retire_fire) begin
+      retire_start <= (retire_index == INDEX_W'(ENTRIES - 1)) ? '0 : retire_index + INDEX_W'(1);
+    end
+  end
 
   always_comb begin
     retire_tile = '0;
@@ -230,6 +268,9 @@ module hiz_slice_pending
       retire_tile = retire_tile | (tile[i] & {20{retire_select[i]}});
       retire_way = retire_way | (way[i] & {2{retire_select[i]}});
       retire_meta = retire_meta | (live[i] & {META_W{retire_select[i]}});
+    end
+    if (!retire_allow) begin
+      retire_meta = s3_meta;
     end
   end
 
@@ -308,7 +349,7 @@ module hiz_slice_pending
     if (rst_n) begin
       assert (!(s3_commit && s3_allocate && !free_any));
       assert (!(s3_commit && s3_ambiguous && s3_full));
-      assert (!(retire_fire && s3_commit));
+      assert (!(retire_fire && s3_commit && !(s3_accept && (|(s3_select & retire_select)))));
     end
   end
 
