@@ -185,6 +185,11 @@ check-place-cluster: $(BUILD)/hiz_cluster/4_place.odb
 doc-picture: $(BUILD)/hiz_cluster/final.png
 	convert $< -resize 700x -strip PNG8:doc/layout.png
 
+# the top's IR sources: the bumps' points on the M9 straps of the routed top
+.PHONY: bump-sources
+bump-sources: $(BUILD)/hiz_cluster/final.def
+	python3 scripts/bump_sources.py $< -o signoff/hiz_cluster.bumps.toml
+
 # flat timing of the routed top with every slice's netlist and parasitics, at SS and FF
 .PHONY: flat-timing
 flat-timing: $(BUILD)/hiz_cluster/final.spef $(BUILD)/hiz_slice/final.spef

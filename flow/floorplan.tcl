@@ -59,9 +59,16 @@ if {$design eq "hiz_slice"} {
   set core_width [snap_down $CORE_WIDTH $site_width]
   set core_height [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0 * $core_width - $tap_area_per_um)}]
   set core_height [expr {round($core_height / $row_height) * $row_height}]
+  puts $report [format "core height for %.0f %% of the synthesized cells %.3f um" $CORE_UTILIZATION $core_height]
+
+  # the outline fixed at RTL freeze replaces the estimate
+  if {[info exists CORE_HEIGHT]} {
+    set core_height [expr {round($CORE_HEIGHT / $row_height) * $row_height}]
+  }
   puts $report [format "taps about %.1f a row, %.4f um2 per um of height" $taps_per_row $tap_area_per_um]
-  puts $report [format "core %.3f x %.3f um = (%.1f + %.1f + %.1f) / %.2f" $core_width $core_height \
-    $cell_area $macro_area [expr {$tap_area_per_um * $core_height}] [expr {$CORE_UTILIZATION / 100.0}]]
+  set tap_total [expr {$tap_area_per_um * $core_height}]
+  puts $report [format "core %.3f x %.3f um, synthesized cells, taps and macros %.1f %%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
 } else {
   # outline: four slices abutting along the north, the top's strip below them
   set slices [lsort -dictionary [lmap inst [$block getInsts] {

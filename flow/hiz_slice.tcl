@@ -6,6 +6,10 @@ set ADDITIONAL_FAST_LIBS $ADDITIONAL_SLOW_LIBS
 # floorplan
 set CORE_UTILIZATION 56
 set CORE_WIDTH 70.0
+
+# outline fixed at RTL freeze: the routed cells, taps and macros of run
+# layout-slice-3 (5,466 um2) fill 56% of a 69.984 x 139.59 um core
+set CORE_HEIGHT 139.59
 set CORE_MARGIN 1.08
 set MACRO_MASTERS {fakeregfile_128x64}
 set TAG_MACRO_PATTERN *tag*
