@@ -54,7 +54,10 @@ help:
 	@echo 'early                sign-off early checks of constraints on both levels'
 	@echo 'scan-shift           scan shift simulation of every chain on the stitched netlists of both levels'
 	@echo 'ci                   what CI runs on every landing'
-	@echo 'signoff              every level from a clean build to GDS, then the whole sign-off'
+	@echo 'signoff              every level from a clean build to GDS, then the whole sign-off and own checks'
+	@echo 'own-checks           scan shift, flat timing, power ratios and the four-state check'
+	@echo 'power-ratios         idle and quarter-load power against full load on the routed netlists'
+	@echo 'flat-timing          flat timing of both levels at SS and FF'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
 
 tool-versions:
@@ -168,6 +171,18 @@ signoff:
 	$(MAKE) $(CLUSTER_LAYOUT_TARGET)
 	$(SIGNOFF) run signoff/hiz_slice.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/hiz_cluster.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
+
+# the project's own checks on the routed levels: every one runs, and any failure fails
+OWN_CHECKS = scan-shift flat-timing power-ratios xcheck
+
+.PHONY: own-checks
+own-checks:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
 # constraints, macros and supplies of a placed level: an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an open supply pin fails
@@ -199,3 +214,44 @@ flat-timing: $(BUILD)/hiz_cluster/final.spef $(BUILD)/hiz_slice/final.spef
 	    sta -exit scripts/flat_timing.tcl > $(BUILD)/flat/$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  head -5 $(BUILD)/flat/$$corner.rpt; \
 	done; test -z "$$failed"
+
+# power ratios: the bench on the routed netlists in Verilator, power in OpenSTA.
+# The model's C++ is built without optimisation, which shortens the build of the
+# whole cluster far more than it slows the short runs.
+STA ?= sta
+POWER_SIM_THREADS ?= 4
+POWER_SIM_OPT ?= -O0
+POWER_SIM = $(VERILATOR) --binary -j $(POWER_SIM_THREADS) \
+  -MAKEFLAGS OPT_FAST=$(POWER_SIM_OPT) -MAKEFLAGS OPT_SLOW=$(POWER_SIM_OPT) -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --trace-vcd --trace-underscore --x-initial unique --x-assign unique
+
+# idle and quarter-load power against full load: the bench on the routed netlists
+# at the typical corner, macro power estimated from the models' access counts.
+# The netlists are hashed rather than named as prerequisites, so that this
+# target never starts a layout.
+.PHONY: power-ratios
+POWER_DIR := $(BUILD)/power
+POWER_NETLISTS := $(BUILD)/hiz_slice/final.v $(BUILD)/hiz_cluster/final.v
+POWER_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+POWER_BENCH = scripts/power_trace.vlt $(filter-out tb/cells/%,$(BENCH_MODELS)) $(POWER_DIR)/cells.v \
+  $(RTL_PACKAGES) $(POWER_NETLISTS) $(BENCH_TB) scripts/power_probe.sv
+
+$(POWER_DIR)/netlists.sum: FORCE
+	$(call checksums,$(POWER_NETLISTS),)
+
+$(POWER_DIR)/cells.v: $(POWER_DIR)/netlists.sum scripts/liberty_cells.py
+	python3 scripts/liberty_cells.py $(addprefix --netlist ,$(POWER_NETLISTS)) $(addprefix --liberty ,$(POWER_LIBS)) \
+	  --skip fakeregfile_128x64 --skip fakeram_256x128 --out $@
+
+$(POWER_DIR)/obj/hiz_cluster_tb: $(POWER_DIR)/netlists.sum $(POWER_DIR)/cells.v $(filter-out $(POWER_NETLISTS) $(POWER_DIR)/cells.v,$(POWER_BENCH)) tools/tools.mk
+	$(POWER_SIM) --top-module hiz_cluster_tb -Mdir $(POWER_DIR)/obj -o hiz_cluster_tb $(POWER_BENCH) \
+	  > $(POWER_DIR)/build.log 2>&1 || { tail -n 20 $(POWER_DIR)/build.log; exit 1; }
+
+power-ratios: $(POWER_DIR)/obj/hiz_cluster_tb
+	python3 scripts/power_ratios.py --sim $< --sta '$(STA)' --build $(BUILD) --platform $(PLATFORM_DIR) \
+	  --out $(POWER_DIR) --period-ns $(BENCH_PERIOD_NS)
