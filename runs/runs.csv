@@ -48,3 +48,18 @@ flat-timing-1,c20861d,hiz_cluster,flat timing,0.000,0.000,-0.002,,,,
 signoff-cluster-ir-1,c20861d,hiz_cluster,sign-off ir,,,,,,,
 signoff-slice-mutants-1,49deb98,hiz_slice,sign-off mutants,,,,,,,
 ci-clean-1,e9fc76f,both,ci through slice placement,,,,,,,
+layout-slice-3,13889db+,hiz_slice,detailed route,0.000,0.000,0.002,0,0,5466.3,24499
+layout-cluster-3,13889db+,hiz_cluster,detailed route,0.000,0.000,0.004,0,0,4777.6,33253
+signoff-slice-ir-2,13889db+,hiz_slice,sign-off power ir,,,,,,,
+signoff-cluster-ir-2,13889db+,hiz_cluster,sign-off power ir,,,,,,,
+bench-retire-1,80c5d43,both,bench,,,,,,,
+bench-retire-3,b4ddd5b,both,bench,,,,,,,
+layout-slice-4,3c2baaa,hiz_slice,placement,0.000,0.000,0.005,0,,5495.9,25237
+layout-slice-4,3c2baaa,hiz_slice,global route,0.000,0.000,0.011,0,,5495.9,25237
+layout-slice-4,3c2baaa,hiz_slice,detailed route,0.000,0.000,0.004,0,0,5495.9,25237
+layout-cluster-4,3c2baaa,hiz_cluster,placement,-0.018,-0.034,0.010,0,,51398.7,34004
+layout-cluster-4,3c2baaa,hiz_cluster,global route,-0.124,-0.581,0.010,0,,51398.7,34004
+layout-cluster-4,3c2baaa,hiz_cluster,detailed route,0.000,0.000,0.010,0,0,51443.1,34756
+flat-timing-2,3c2baaa,hiz_cluster,flat timing,0.009,0.000,-0.067,,,,
+flat-timing-3,3c2baaa,hiz_cluster,flat timing between registers,0.009,0.000,0.011,,,,
+power-ratios-1,3c2baaa,hiz_cluster,power ratios,,,,,,,

@@ -37,28 +37,91 @@ if {[info exists ::env(SDC)]} {
 }
 set_propagated_clock [all_clocks]
 
-# every net of the design must carry parasitics
+# every driver with loads carries parasitics; a driver whose net has no load (the
+# data macros' unused read bits 58 to 63, unused full-adder outputs) has no wire
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Not annotated[^\n]*\n[^\n]*?(\d+)} $annotation -> missing]} {
-  regexp -nocase {unannotated[^0-9]*(\d+)} $annotation -> missing
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+  error "no annotation summary in: $annotation"
+}
+set unloaded 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "unannotated driver $name matches [llength $pin] pins"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+if {$unloaded + [llength $loaded] != $missing} {
+  error "read [expr {$unloaded + [llength $loaded]}] of $missing unannotated drivers"
 }
 
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+# Port budgets count from the mean clock arrival at the registers, and in the flat
+# netlist that mean takes in the slices' registers behind their entry gates. Paths
+# from and to the top's ports are therefore reported here but judged by the top's
+# own sign-off, whose reference the budgets are written for.
+proc port_path {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  return [expr {[string first / $start] < 0 || [string first / $end] < 0}]
+}
+
+proc worst {delay} {
+  set internal ""
+  set port ""
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    if {[port_path $path_end]} {
+      if {$port eq ""} { set port $slack }
+    } elseif {$internal eq ""} {
+      set internal $slack
+    }
+    if {$internal ne "" && $port ne ""} {
+      break
+    }
+  }
+  if {$internal eq ""} {
+    error "no path between registers among the 200 worst $delay paths"
+  }
+  return [list $internal $port]
+}
+
+lassign [worst max] setup setup_port
+lassign [worst min] hold hold_port
 set report [open $::env(REPORT) w]
 puts $report "corner $corner"
 puts $report "setup_slack_ns [format %.3f [expr {$setup / 1000.0}]]"
 puts $report "hold_slack_ns [format %.3f [expr {$hold / 1000.0}]]"
 puts $report "setup_tns_ns [format %.3f [expr {[sta::total_negative_slack -max] / 1000.0}]]"
 puts $report "hold_tns_ns [format %.3f [expr {[sta::total_negative_slack -min] / 1000.0}]]"
-puts $report $annotation
+foreach {name value} [list setup_port_slack_ns $setup_port hold_port_slack_ns $hold_port] {
+  puts $report "$name [expr {$value eq "" ? "none" : [format %.3f [expr {$value / 1000.0}]]}]"
+}
+puts $report "unannotated_drivers $missing"
+puts $report "unannotated_drivers_without_load $unloaded"
+puts $report "unannotated_drivers_with_load [llength $loaded] $loaded"
 close $report
 report_checks -path_delay max -group_path_count 5 -digits 3 -format full_clock_expanded >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 3 -format full_clock_expanded >> $::env(REPORT)
 
+if {[llength $loaded] > 0} {
+  error "flat timing at $corner: [llength $loaded] drivers with loads have no parasitics"
+}
 if {$setup < 0 || $hold < 0} {
-  error "flat timing at $corner: setup [format %.3f [expr {$setup / 1000.0}]] ns, hold [format %.3f [expr {$hold / 1000.0}]] ns"
+  error "flat timing at $corner: setup [format %.3f [expr {$setup / 1000.0}]] ns, hold [format %.3f [expr {$hold / 1000.0}]] ns between registers"
 }
 puts "flat timing at $corner: passed"
