@@ -871,6 +871,13 @@ outline is fixed at RTL freeze from the synthesized cell area and the placed
 growth (hold buffers at the macro inputs add several thousand cells), and the
 figures used are recorded in runs/.
 
+The RTL is frozen at commit ``b4ddd5b``. The fixed slice core is 69.984 x
+139.59 um (9,769 um2), chosen so that the routed cells, taps and macros of run
+``layout-slice-3`` (5,466 um2) fill 56% of it. The first layout on the fixed
+outline routes at 56.3% (run ``layout-slice-4``). The die follows from it at
+299.4 x 251.9 um. A later RTL change needs a reason from a report, a review or
+a failing test.
+
 The macros stand upright, because their pins and supply stripes are on M4 and
 do not allow R90. They stand in two columns against the west and east edges of
 the northern part, with their pins facing the centre (the west column is
