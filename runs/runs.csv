@@ -63,3 +63,4 @@ layout-cluster-4,3c2baaa,hiz_cluster,detailed route,0.000,0.000,0.010,0,0,51443.
 flat-timing-2,3c2baaa,hiz_cluster,flat timing,0.009,0.000,-0.067,,,,
 flat-timing-3,3c2baaa,hiz_cluster,flat timing between registers,0.009,0.000,0.011,,,,
 power-ratios-1,3c2baaa,hiz_cluster,power ratios,,,,,,,
+signoff-slice-full-2,3c2baaa,hiz_slice,sign-off,0.000,0.000,0.006,0,0,4091.4,25237
