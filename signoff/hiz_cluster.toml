@@ -54,6 +54,29 @@ lef = "build/hiz_slice/views/hiz_slice.lef"
 gds = "build/hiz_slice/final.gds"
 lib = { slow = "build/hiz_slice/views/hiz_slice_slow.lib", typical = "build/hiz_slice/views/hiz_slice_typical.lib", fast = "build/hiz_slice/views/hiz_slice_fast.lib" }
 
+
+# reserved bits of the interface: the completion's bits 95:78, the L2 words'
+# bits 127:116 above the two 58-bit tiles, and the byte offset of the
+# word-aligned AXI4-Lite addresses
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[78]", "cpl_data[79]", "cpl_data[80]", "cpl_data[81]", "cpl_data[82]", "cpl_data[83]", "cpl_data[84]", "cpl_data[85]", "cpl_data[86]", "cpl_data[87]", "cpl_data[88]", "cpl_data[89]", "cpl_data[90]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]", "cpl_data[95]", "l2_fill_data[116]", "l2_fill_data[117]", "l2_fill_data[118]", "l2_fill_data[119]", "l2_fill_data[120]", "l2_fill_data[121]", "l2_fill_data[122]", "l2_fill_data[123]", "l2_fill_data[124]", "l2_fill_data[125]", "l2_fill_data[126]", "l2_fill_data[127]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "reserved fields of the completion and of the L2 fill word, and the byte offset of word-aligned register addresses, which the specification leaves unused"
+
+# the L2 request's bits 127:116 are reserved and driven low; a response is OKAY
+# or SLVERR, so its low bit is always 0
+[[allow]]
+what = "constant_output"
+names = ["l2_req_data[116]", "l2_req_data[117]", "l2_req_data[118]", "l2_req_data[119]", "l2_req_data[120]", "l2_req_data[121]", "l2_req_data[122]", "l2_req_data[123]", "l2_req_data[124]", "l2_req_data[125]", "l2_req_data[126]", "l2_req_data[127]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "reserved bits of the L2 request word, and the low bit of BRESP and RRESP, which only OKAY and SLVERR use"
+
+# the lockup latch that the stitching puts ahead of the axi_clk flops in the
+# top's first chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0_0"]
+reason = "scan lockup latch between the clk and axi_clk flops of one chain, added at stitching"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
