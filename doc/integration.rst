@@ -74,9 +74,10 @@ Scan
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift. While
 ``test_mode`` is 1 every macro wrapper returns its registered write data, and
 while ``scan_en`` is 1 every clock gate is open. The 42 chains are mapped as in
-*Quadrille-HIZ interface*, section Scan: 8 for each slice and 8 for the top,
-whose ``axi_clk`` flops sit behind a lockup latch. The chain lengths are
-recorded in runs/.
+*Quadrille-HIZ interface*, section Scan: 8 for each slice and 10 for the top,
+whose first chain holds the ``axi_clk`` flops behind a lockup latch. On the
+frozen layouts a slice chain holds 685 or 686 flops and a top chain 657 or 658
+(``runs/layout-4.rst``).
 
 Software
 --------
