@@ -924,10 +924,14 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The slices route signals up to M6. Their grid is M1 and M2 rails with M5 and M6
-straps, and their supply pins are the M6 straps. The top routes signals up to
-M7. Its grid adds M7 straps joined to the slices' M6 pins, and an M8 and M9
-mesh fed by bumps at 50 um pitch on each rail, about 24 on each rail on this
-die.
+straps at 5.4 um, and their supply pins are the M6 straps. A register file takes
+its supply on M4 bars that run across its width, so the memories get their own
+M5 straps at 1.35 um (2.7 um over the top's memories), which cross every bar
+several times. The top routes signals up to M7. Its grid adds M7 straps at
+10.8 um joined to the slices' M6 pins, and an M8 and M9 mesh of 1.6 um straps at
+a 6.25 um pitch, which carries no signals. Bumps stand at a 50 um pitch on each
+rail (30 for VDD and 24 for VSS on this die), and each 16 um pad lands on the
+two or three straps of its rail under it.
 
 The static IR-drop limit is 3% at 1.25 times the power of the full-load
 workload. Drop scales with current, and the drop is measured at the workload's
@@ -1050,10 +1054,14 @@ credit counters outside 0 to 16 and pending counts above 31.
      - a stream of ambiguous hits with prompt credits, measuring one quad per
        clock per slice (DR-4), then all pending entries held with a stream of
        hits at one quad per clock and ambiguous quads that squash at full input
-       rate (DR-5, SR-5)
+       rate (DR-5, SR-5), and, with the other entries held, an entry freed with
+       a quad of its tile in S1 and taken by another tile at the next edge
+       (MC-5), and a flagged entry above entries that are flagged again before
+       every gap (MC-6)
    * - ``bundle``
      - bundles with two, three and four quads for one slice, checking the
-       latency of each (DR-6)
+       latency of each (DR-6), and retires that join an accepted quad of their
+       tile within four-quad bundles
    * - ``decision``
      - every row of the decision tables, every anchor pixel and slope
        exponent, against the per-pixel truth (DR-11, SR-1)
@@ -1093,9 +1101,8 @@ lost a same-tile update of SR-2, the starved retire under a one-clock hold with
 the earlier retire rule, the missing backing-store interlock of DR-9, a quad
 that took another tile's freed and reallocated entry when its S2 match was not
 masked with the valid entries, and, with two entries, a marked entry that lost
-the held gap to a lower entry marked later. MC-1 to MC-4 are testbench cases,
-and MC-5 and MC-6 have none. The models pass with the rules stated here, except
-for MC-6, which is open. Their sizes, run times, what they leave out (misses and
-fills in the pipeline model, reset and stencil in the message model, one pixel
-per tile) and what their writing required deciding are given in
-``model/README.rst``.
+the held gap to a lower entry marked later. Each of them is also a testbench
+case. The models pass with the rules stated here, except for MC-6, which is
+open. Their sizes, run times, what they leave out (misses and fills in the
+pipeline model, reset and stencil in the message model, one pixel per tile) and
+what their writing required deciding are given in ``model/README.rst``.
