@@ -1170,8 +1170,168 @@ module hiz_cluster_tb;
     rate = real'(results[1] - results[0]) / real'(marks[1] - marks[0]);
   endtask
 
+  // quads answered and every completion that is not parked returned, with time for the retires
+  task automatic settle();
+    int waited;
+    wait_queue(0);
+    waited = 0;
+    while ((board.in_flight != 0 || u_rmw.unparked() != 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      board.error($sformatf("%0d quads and %0d completions outstanding beside the held entries", board.in_flight,
+                            u_rmw.unparked()));
+    end
+    clocks(30);
+  endtask
+
+  // the flush check compares exact metadata only for tiles whose model stayed exact
+  function automatic void expect_exact(logic [19:0] keys[$]);
+    foreach (keys[i]) begin
+      if (!board.tile(keys[i]).exact) begin
+        board.error($sformatf("tile %05h of a directed case has no exact model", keys[i]));
+      end
+    end
+  endfunction
+
+  // one pending entry for each tile, kept while its completion is parked (bank 0 tests LESS without writes)
+  task automatic hold_entries(logic [19:0] holders[$]);
+    int slice;
+    int counted;
+    slice = {holders[0][10], holders[0][0]};
+    counted = board.ambiguous[slice];
+    foreach (holders[i]) begin
+      u_rmw.parked[holders[i]] = 1'b1;
+      send(traffic.bounded(holders[i], 1400, 1600, 1'b0));
+    end
+    settle();
+    if (board.ambiguous[slice] - counted != holders.size()) begin
+      board.error($sformatf("%0d of the %0d quads meant to hold pending entries were ambiguous",
+                            board.ambiguous[slice] - counted, holders.size()));
+    end
+  endtask
+
+  // protocol model: an entry freed with a quad of its tile in S1 and taken by another tile at the next edge
+  // (A straddling on T takes the only free entry, its completion arrives while S3 holds plain quads of V,
+  // and the retire takes the gap behind them with B straddling on U in S2 and C plain on T in S1)
+  task automatic reallocated_entry(logic [19:0] pool[$], int entries);
+    logic [19:0] holders[$];
+    logic [19:0] used[$];
+    for (int i = 0; i < entries - 1; i++) begin
+      holders.push_back(pool[i]);
+    end
+    hold_entries(holders);
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 4;
+    for (int round = 0; round < 3; round++) begin
+      logic [19:0] freed;
+      logic [19:0] taker;
+      logic [19:0] filler;
+      freed = pool[entries - 1 + 3 * round];
+      taker = pool[entries + 3 * round];
+      filler = pool[entries + 1 + 3 * round];
+      used.push_back(freed);
+      used.push_back(taker);
+      send(traffic.bounded(freed, 1400, 1600, 1'b0));
+      for (int i = 0; i < 13 + 2 * round; i++) begin
+        send(traffic.bounded(filler, 10, 20, 1'b0));
+      end
+      gap(1);
+      send(traffic.bounded(taker, 1400, 1600, 1'b0));
+      send(traffic.flat(freed, $urandom_range(0, 15), traffic.any_mask(), int'(truth(freed).zmin) - 50, 1'b1));
+      settle();
+    end
+    u_rmw.parked.delete();
+    drain();
+    expect_exact(used);
+  endtask
+
+  // protocol model: a flagged entry kept waiting by lower entries that are flagged again and again
+  // All entries but five are held. S3 has a gap every six clocks, and each gap retires one flagged
+  // entry. A quad of a rival tile behind the gap takes the freed entry, and its completion flags it
+  // again three gaps later, so lowest-index selection would never reach the late tile's entry. A
+  // retire just before the stream sets where round robin starts. The late tile's second ambiguous quad
+  // comes long after its entry must have retired, and the model gives it a new entry without the first
+  // entry's union. That union holds an accepted range one unit below the pixels written, so an entry
+  // still waiting shows in the bounds after the second completion and in the verdict of the last quad.
+  // Allocation order is not specified, so the late tile allocates after the rivals in one round and
+  // before them in the other.
+  task automatic starved_retire(logic [19:0] pool[$], int entries);
+    logic [19:0] holders[$];
+    logic [19:0] rivals[5];
+    logic [19:0] fillers[4];
+    logic [19:0] used[$];
+    for (int i = 0; i < entries - 5; i++) begin
+      holders.push_back(pool[i]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      rivals[i] = pool[entries - 5 + i];
+      used.push_back(rivals[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      fillers[i] = pool[entries + i];
+    end
+    hold_entries(holders);
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 4;
+    for (int round = 0; round < 2; round++) begin
+      logic [19:0] late;
+      quad_t opening[$];
+      quad_t ambiguous;
+      quad_t accepted;
+      int depth;
+      int sub;
+      logic [3:0] mask;
+      int turn;
+      late = pool[entries + 4 + round];
+      used.push_back(late);
+      depth = int'(truth(late).zmin) - 100;
+      sub = $urandom_range(0, 15);
+      mask = traffic.any_mask();
+      send(traffic.bounded(rivals[4], 1400, 1600, 1'b0));
+      settle();
+
+      for (int i = 0; i < 4; i++) begin
+        opening.push_back(traffic.bounded(rivals[i], 1400, 1600, 1'b0));
+      end
+      ambiguous = traffic.bounded(late, 1400, 1600, 1'b0);
+      accepted = traffic.make(late, sub, mask, longint'(depth) * 16 + 8, 0, 0, 0, 1'b0, 1'b1);
+      if (round == 0) begin
+        opening.push_front(accepted);
+        opening.push_front(ambiguous);
+      end else begin
+        opening.push_back(ambiguous);
+        opening.push_back(accepted);
+      end
+      foreach (opening[i]) begin
+        send(opening[i]);
+      end
+      turn = 4;
+      for (int position = 6; position < 96; position++) begin
+        if (position % 6 == 0) begin
+          gap(1);
+        end else if (position == 73) begin
+          send(traffic.bounded(late, 1400, 1600, 1'b0));
+        end else if (position % 6 == 1 && position > 18) begin
+          send(traffic.bounded(rivals[turn % 5], 1400, 1600, 1'b0));
+          turn++;
+        end else begin
+          send(traffic.bounded(fillers[position % 4], 10, 20, 1'b0));
+        end
+      end
+      settle();
+      send(traffic.flat(late, sub, mask, depth, 1'b0));
+      settle();
+    end
+    u_rmw.parked.delete();
+    drain();
+    expect_exact(used);
+  endtask
+
   task automatic run_ambiguous();
     logic [19:0] keys[$];
+    logic [19:0] pool[$];
     int entries;
     longint completed_before;
     real rate;
@@ -1285,6 +1445,7 @@ module hiz_cluster_tb;
       join
     end
     $display("FIGURE full_pending_quads_per_clock %0.3f", rate);
+    pool = keys;
 
     // ambiguous quads with no entry squash at full rate until completions free one
     wait_queue(0);
@@ -1323,6 +1484,10 @@ module hiz_cluster_tb;
       board.error($sformatf("lane 2 sent %0d ambiguous quads on 16 credits", u_rmw.lane_queued(2)));
     end
     u_rmw.take_hold = 1'b0;
+    drain();
+
+    reallocated_entry(pool, entries);
+    starved_retire(pool, entries);
     finish_checks();
   endtask
 
@@ -1330,6 +1495,9 @@ module hiz_cluster_tb;
     logic [19:0] keys[4][4];
     int high[4][4];
     logic [19:0] warm_keys[$];
+    logic [19:0] joined[$];
+    int prior_latency;
+    int prior_hits;
     set_bank(0, traffic.depth_state(CMP_LESS, 1'b1));
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -1413,6 +1581,55 @@ module hiz_cluster_tb;
         u_quads.push(bundle);
       end
       drain();
+    end
+
+    // a retire joining an accepted quad of its tile in S3, with four-quad bundles after the ambiguous quad
+    // The bundles test LESS without writing, except one quad that writes a nearer depth. Its place moves
+    // by one each round, so that in one round it is the quad that the retire joins, and a retire that
+    // wrote the entry's metadata instead of that quad's result would lose the depth.
+    u_rmw.cpl_min = 6;
+    u_rmw.cpl_max = 6;
+    prior_latency = board.max_hit_latency;
+    prior_hits = board.hit_count;
+    board.max_hit_latency = 0;
+    for (int round = 0; round < 7; round++) begin
+      logic [19:0] key;
+      meta_t bounds;
+      int near;
+      int sub;
+      logic [3:0] mask;
+      key = keys[round % 4][1 + round / 4];
+      joined.push_back(key);
+      bounds = truth(key);
+      near = int'(bounds.zmin);
+      sub = $urandom_range(0, 15);
+      mask = traffic.any_mask();
+      send(traffic.bounded(key, near, int'(bounds.zmax), 1'b1));
+      for (int k = 0; k < 6; k++) begin
+        bundle_t bundle;
+        bundle = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          bundle.valid[lane] = 1'b1;
+          if (4 * k + lane == 11 + round) begin
+            bundle.lane[lane] = traffic.flat(key, sub, mask, near - 200, 1'b0);
+          end else begin
+            bundle.lane[lane] = traffic.bounded(key, near - 400, near - 300, 1'b1);
+          end
+        end
+        u_quads.push(bundle);
+      end
+      drain();
+      send(traffic.flat(key, sub, mask, near - 150, 1'b1));
+      drain();
+    end
+    $display("retires joining bundles: %0d hits timed, largest %0d clocks", board.hit_count - prior_hits,
+             board.max_hit_latency);
+    if (board.hit_count - prior_hits != 7 * 26) begin
+      board.error("hits of the joined retires were not all timed");
+    end
+    expect_exact(joined);
+    if (prior_latency > board.max_hit_latency) begin
+      board.max_hit_latency = prior_latency;
     end
     $display("FIGURE bundle_hit_latency_clocks %0d", board.max_hit_latency);
     if (board.max_hit_latency < 11) begin

@@ -27,6 +27,9 @@ module hiz_rmw_model
   longint taken = 0;
   longint completed = 0;
 
+  // tiles whose completions wait, passed by the completions of other tiles
+  bit     parked[logic [19:0]];
+
   // injected messages
   cpl_t   stray_cpl[$];
   int     stray_credit[$];
@@ -53,6 +56,7 @@ module hiz_rmw_model
     end
     stray_cpl.delete();
     stray_credit.delete();
+    parked.delete();
   endfunction
 
   function automatic int held();
@@ -60,6 +64,25 @@ module hiz_rmw_model
     count = 0;
     for (int lane = 0; lane < 4; lane++) begin
       count += queued[lane].size() + working[lane].size();
+    end
+    return count;
+  endfunction
+
+  function automatic bit is_parked(int tag);
+    return parked.exists(board.completion(tag).tile);
+  endfunction
+
+  // quads whose completions are still to come, apart from parked tiles
+  function automatic int unparked();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (queued[lane][i]) begin
+        count += !is_parked(queued[lane][i]);
+      end
+      foreach (working[lane][i]) begin
+        count += !is_parked(working[lane][i]);
+      end
     end
     return count;
   endfunction
@@ -112,18 +135,25 @@ module hiz_rmw_model
         credit[stray_credit.pop_front()] = 1'b1;
       end
 
-      // one completion a clock, in order within a lane
+      // one completion a clock, in order within a lane apart from parked tiles
       if (stray_cpl.size() > 0) begin
         cpl_valid <= 1'b1;
         cpl_data <= stray_cpl.pop_front();
       end else if (!cpl_hold || cpl_budget > 0) begin
         for (int step = 0; step < 4; step++) begin
           int lane;
+          int first;
           lane = (next_lane + step) % 4;
-          if (working[lane].size() > 0 && due[lane][0] <= board.cycle && board.snapshot_ready(working[lane][0])) begin
+          first = 0;
+          while (first < working[lane].size() && is_parked(working[lane][first])) begin
+            first++;
+          end
+          if (first < working[lane].size() && due[lane][first] <= board.cycle
+              && board.snapshot_ready(working[lane][first])) begin
             int tag;
-            tag = working[lane].pop_front();
-            void'(due[lane].pop_front());
+            tag = working[lane][first];
+            working[lane].delete(first);
+            due[lane].delete(first);
             cpl_valid <= 1'b1;
             cpl_data <= board.completion(tag);
             board.on_cpl(tag, board.cycle + 1);
