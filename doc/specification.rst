@@ -1048,31 +1048,35 @@ credit counters outside 0 to 16 and pending counts above 31.
        AXI write to an idle cluster
    * - ``same_tile``
      - quads of one tile at gaps of 0, 1 and 2 clocks, including the
-       sequences of DR-2 and DR-3, completions meeting quads, and retires with
-       quads of the tile in S1 to S3
+       sequences of DR-2 and DR-3, completions meeting quads, retires with
+       quads of the tile in S1 to S3, and sixteen tiles of one slice pending
+       at once, read from their entries and checked after the retires
    * - ``ambiguous``
      - a stream of ambiguous hits with prompt credits, measuring one quad per
        clock per slice (DR-4), then all pending entries held with a stream of
        hits at one quad per clock and ambiguous quads that squash at full input
        rate (DR-5, SR-5), and, with the other entries held, an entry freed with
        a quad of its tile in S1 and taken by another tile at the next edge
-       (MC-5), and a flagged entry above entries that are flagged again before
-       every gap (MC-6)
+       (MC-5), a flagged entry above entries that are flagged again before
+       every gap (MC-6), and entries flagged by the last of two completions
+       while ambiguous quads of other tiles fill S3
    * - ``bundle``
      - bundles with two, three and four quads for one slice, checking the
        latency of each (DR-6), and retires that join an accepted quad of their
        tile within four-quad bundles
    * - ``decision``
      - every row of the decision tables, every anchor pixel and slope
-       exponent, against the per-pixel truth (DR-11, SR-1)
+       exponent, against the per-pixel truth (DR-11, SR-1), a stencil change
+       without a depth change, and a quad with mask 0
    * - ``core_reset``
      - ``rst_n`` in mid-traffic with the partners reset with it, an access in
        the first clock after it ends, and the injection of a stray completion,
        a stray fill and an excess credit (DR-7)
    * - ``flush``
-     - a flush during an outstanding fill and while tiles are pending, with
-       L2 checked afterwards (DR-8), and evictions of both halves of one
-       backing-store word on consecutive clocks (DR-9, MC-4)
+     - the victim choice in a full set, a flush during an outstanding fill
+       and while tiles are pending, with L2 checked afterwards (DR-8), and
+       evictions of both halves of one backing-store word on consecutive
+       clocks (DR-9, MC-4)
    * - ``axi_reset``
      - ``s_axi_aresetn`` alone during traffic and during a register access, an
        access in the first cycle after it ends, and draw-state writes with the
@@ -1091,18 +1095,25 @@ read-merge-write window, and L2. The pipeline model covers one slice cycle by
 cycle with its forwarding registers, pending table and intake buffer, and only
 the stalls and bypasses stated here: the S3 correction of the pending search,
 completions meeting quads in one clock, squash and replay, and the retire with
-its valid masks and starvation hold. Both check that tile bounds stay
-conservative, that no message arrives unexpected, that order is kept and that
-nothing deadlocks.
+its valid masks, joined quad, round-robin choice and starvation hold. Both check
+that tile bounds stay conservative, that no message arrives unexpected, that
+order is kept and that nothing deadlocks.
 
-The models found six counterexamples, each a row of *Quadrille-HIZ design
-review* (MC-1 to MC-6): the stale forwarding register of SR-3, the retire that
+The models found seven counterexamples, each a row of *Quadrille-HIZ design
+review* (MC-1 to MC-7): the stale forwarding register of SR-3, the retire that
 lost a same-tile update of SR-2, the starved retire under a one-clock hold with
 the earlier retire rule, the missing backing-store interlock of DR-9, a quad
 that took another tile's freed and reallocated entry when its S2 match was not
-masked with the valid entries, and, with two entries, a marked entry that lost
-the held gap to a lower entry marked later. Each of them is also a testbench
-case. The models pass with the rules stated here, except for MC-6, which is
-open. Their sizes, run times, what they leave out (misses and fills in the
-pipeline model, reset and stencil in the message model, one pixel per tile) and
-what their writing required deciding are given in ``model/README.rst``.
+masked with the valid entries, with two entries a marked entry that lost the
+held gap to a lower entry marked later, and a marked entry whose wait was
+prolonged by the joined retire of another entry. MC-1 to MC-6 are also
+testbench cases, and MC-7 has none. ``make model`` checks one pending entry and
+``make model-long`` two. With two entries and the depth levels of the first,
+the rules stated here pass, and without round robin the model stops on MC-6.
+MC-7 is open: a joined retire restarts the starvation count and moves the
+round-robin pointer, so the wait of a marked entry has no bound while other
+entries keep being joined, and with plain quads at three depths the model
+exceeds the bound. The models pass with every other rule stated here. Their
+sizes, run times, what they leave out (misses and fills in the pipeline model,
+reset and stencil in the message model, one pixel per tile) and what their
+writing required deciding are given in *Protocol models* (in ``model/``).

@@ -973,6 +973,52 @@ module hiz_cluster_tb;
     return traffic.slice_tile(slice, 8 + (tiles_made % 24), 8 + tiles_made / 24);
   endfunction
 
+  // sixteen tiles of one slice pending at once, so that every entry serves reads beyond the forwarding
+  // registers (quads of one tile are sixteen clocks apart): a straddling quad takes the entry, an accepted
+  // quad lowers its bounds, a quad between the two bounds must find the lowered one, and the completions
+  // of two outstanding quads return one by one
+  task automatic pending_reads();
+    logic [19:0] keys[$];
+    draw_state_t ds;
+    ds = traffic.depth_state(CMP_LESS, 1'b1);
+    ds.stencil_enable = 1'b1;
+    ds.front.func = CMP_EQUAL;
+    ds.front.reference = 8'd3;
+    ds.back = ds.front;
+    set_bank(0, ds);
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(traffic.slice_tile(2, 48 + i, 40));
+      preload(keys[i], random_pixels(2000, 2000, 1'b1, 8'd3));
+      u_rmw.parked[keys[i]] = 1'b1;
+    end
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 12;
+    foreach (keys[i]) begin
+      send(traffic.make(keys[i], 0, 4'b0011, 1990 * 16, 320, 0, 0, 1'b0, 1'b0));
+    end
+    settle();
+    foreach (keys[i]) begin
+      send(traffic.flat(keys[i], 5, 4'hf, 500, 1'b0));
+    end
+    settle();
+    foreach (keys[i]) begin
+      send(traffic.flat(keys[i], 10, 4'hf, 700, 1'b0));
+    end
+    settle();
+    u_rmw.parked.delete();
+    drain();
+
+    // retired metadata: exact bounds and a constant stencil
+    foreach (keys[i]) begin
+      send(traffic.flat(keys[i], 15, 4'hf, 2005, 1'b0));
+    end
+    foreach (keys[i]) begin
+      send(traffic.flat(keys[i], 15, 4'b0001, 100, 1'b0));
+    end
+    drain();
+    expect_exact(keys);
+  endtask
+
   task automatic run_same_tile();
     draw_state_t less_write;
     draw_state_t greater_keep;
@@ -1142,6 +1188,7 @@ module hiz_cluster_tb;
         drain();
       end
     end
+    pending_reads();
     finish_checks();
   endtask
 
@@ -1329,6 +1376,79 @@ module hiz_cluster_tb;
     expect_exact(used);
   endtask
 
+  // Flagged entries while S3 holds ambiguous quads of other tiles at full rate. Thirteen tiles each
+  // have two ambiguous quads that write depth, and three streamed tiles, kept pending, take the lowest
+  // entries in one round and the highest in the other. The completions of the thirteen return during
+  // the stream, so each entry must count down to its last completion and keep its flag until it
+  // retires. An entry left behind keeps the fill's bounds in the macro, which the flush shows in L2.
+  task automatic flagged_under_stream();
+    for (int round = 0; round < 2; round++) begin
+      logic [19:0] flagged[$];
+      logic [19:0] streamed[$];
+      logic [19:0] used[$];
+      int waited;
+      for (int i = 0; i < 16; i++) begin
+        logic [19:0] key;
+        key = traffic.slice_tile(0, 48 + i, 44 + round);
+        preload(key, random_pixels(2000, 2000, 1'b1, 8'd0));
+        u_rmw.parked[key] = 1'b1;
+        if (i < 13) begin
+          flagged.push_back(key);
+        end else begin
+          streamed.push_back(key);
+        end
+      end
+      u_rmw.cpl_min = 4;
+      u_rmw.cpl_max = 8;
+      if (round == 0) begin
+        foreach (streamed[i]) begin
+          send(traffic.make(streamed[i], 0, 4'b0011, 1990 * 16, 320, 0, 0, 1'b0, 1'b0));
+        end
+      end
+      foreach (flagged[i]) begin
+        send(traffic.make(flagged[i], 0, 4'b0011, 1990 * 16, 320, 0, 0, 1'b0, 1'b1));
+      end
+      if (round == 1) begin
+        foreach (streamed[i]) begin
+          send(traffic.make(streamed[i], 0, 4'b0011, 1990 * 16, 320, 0, 0, 1'b0, 1'b0));
+        end
+      end
+      settle();
+      foreach (flagged[i]) begin
+        send(traffic.make(flagged[i], 1, 4'b0011, 1980 * 16, 320, 0, 0, 1'b0, 1'b1));
+      end
+      settle();
+
+      // 28 more quads on each streamed tile stay within a count of 31
+      for (int i = 0; i < 84; i++) begin
+        send(traffic.make(streamed[i % 3], $urandom_range(0, 15), 4'b0011, 1990 * 16, 320, 0, 0, 1'b0, 1'b0));
+      end
+      clocks(12);
+      foreach (flagged[i]) begin
+        u_rmw.parked.delete(flagged[i]);
+      end
+      waited = 0;
+      while (u_quads.depth() != 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 1000) begin
+        board.error($sformatf("%0d streamed quads still queued", u_quads.depth()));
+      end
+      u_rmw.parked.delete();
+      drain();
+      foreach (flagged[i]) begin
+        send(traffic.flat(flagged[i], 15, 4'hf, 2005, 1'b0));
+      end
+      drain();
+      used = flagged;
+      foreach (streamed[i]) begin
+        used.push_back(streamed[i]);
+      end
+      expect_exact(used);
+    end
+  endtask
+
   task automatic run_ambiguous();
     logic [19:0] keys[$];
     logic [19:0] pool[$];
@@ -1488,6 +1608,7 @@ module hiz_cluster_tb;
 
     reallocated_entry(pool, entries);
     starved_retire(pool, entries);
+    flagged_under_stream();
     finish_checks();
   endtask
 
@@ -1689,6 +1810,7 @@ module hiz_cluster_tb;
     drain();
     directed_rows();
     check_decision_cover();
+    stencil_only_rows();
     finish_checks();
   endtask
 
@@ -1727,6 +1849,47 @@ module hiz_cluster_tb;
         send(traffic.flat(uniform[s], $urandom_range(0, 15), traffic.any_mask(), 8000, variant % 2));
         send(traffic.flat(mixed[s], $urandom_range(0, 15), traffic.any_mask(), 5000, variant % 2));
       end
+    end
+    drain();
+  endtask
+
+  // a stencil change alone must reach the macro, and an empty quad must change nothing; the quads
+  // that read the tiles again come after a drain, so they read the macro
+  task automatic stencil_only_rows();
+    logic [19:0] changed[4];
+    logic [19:0] untouched[4];
+    draw_state_t incr;
+    draw_state_t equal;
+    incr = traffic.depth_state(CMP_LESS, 1'b0);
+    incr.stencil_enable = 1'b1;
+    incr.front.func = CMP_ALWAYS;
+    incr.front.pass_op = SOP_INCR;
+    incr.front.write_mask = 8'hff;
+    incr.back = incr.front;
+    equal = incr;
+    equal.front.func = CMP_EQUAL;
+    equal.front.reference = 8'd3;
+    equal.front.pass_op = SOP_KEEP;
+    equal.back = equal.front;
+    set_bank(0, incr);
+    set_bank(1, equal);
+    for (int s = 0; s < 4; s++) begin
+      changed[s] = traffic.slice_tile(s, 42, 3);
+      untouched[s] = traffic.slice_tile(s, 43, 3);
+      preload(changed[s], random_pixels(7000, 7000, 1'b1, 8'd3));
+      preload(untouched[s], random_pixels(7000, 7000, 1'b1, 8'd3));
+      send(traffic.flat(untouched[s], $urandom_range(0, 15), 4'hf, 8000, 1'b1));
+      send(traffic.flat(changed[s], $urandom_range(0, 15), 4'hf, 8000, 1'b1));
+    end
+    drain();
+    for (int s = 0; s < 4; s++) begin
+      send(traffic.flat(untouched[s], $urandom_range(0, 15), 4'b0000, 6000, 1'b0));
+      send(traffic.flat(changed[s], $urandom_range(0, 15), traffic.any_mask(), 6000, 1'b0));
+    end
+    drain();
+    for (int s = 0; s < 4; s++) begin
+      send(traffic.flat(untouched[s], $urandom_range(0, 15), traffic.any_mask(), 6000, 1'b1));
+      send(traffic.flat(changed[s], $urandom_range(0, 15), traffic.any_mask(), 6000, 1'b1));
     end
     drain();
   endtask
@@ -1879,11 +2042,45 @@ module hiz_cluster_tb;
     finish_checks(1'b1, 3'd0, counts[0] + 1, counts[1] + 1, counts[2] + 1);
   endtask
 
+  // Four tiles fill one set in way order, the first is touched again, and a fifth tile misses. The
+  // way touched last before the miss, and the fill before it, must stay resident.
+  task automatic victim_choice();
+    for (int s = 0; s < 4; s++) begin
+      logic [19:0] tiles[5];
+      logic [11:0] misses;
+      logic [31:0] first;
+      logic [31:0] last;
+      misses = REG_SLICE_COUNTERS + 12'(16 * s) + 12'hc;
+      for (int k = 0; k < 5; k++) begin
+        tiles[k] = traffic.slice_tile(s, 3 + 16 * k, 9);
+      end
+      for (int k = 0; k < 4; k++) begin
+        send(traffic.bounded(tiles[k], 100, 200, 1'b1));
+        drain();
+      end
+      send(traffic.bounded(tiles[0], 100, 200, 1'b1));
+      drain();
+      send(traffic.bounded(tiles[4], 100, 200, 1'b1));
+      drain();
+      reg_read(misses, first);
+      send(traffic.bounded(tiles[0], 100, 200, 1'b1));
+      drain();
+      send(traffic.bounded(tiles[3], 100, 200, 1'b1));
+      drain();
+      reg_read(misses, last);
+      if (last != first) begin
+        board.error($sformatf("slice %0d: %0d misses on the two ways used last before a replacement", s,
+                              last - first));
+      end
+    end
+  endtask
+
   task automatic run_flush();
     logic [19:0] resident[$];
     logic [19:0] misses[$];
     set_bank(0, traffic.depth_state(CMP_LESS, 1'b1));
     set_bank(1, traffic.depth_state(CMP_LESS, 1'b0));
+    victim_choice();
 
     // a flush requested with fills outstanding and tiles pending
     for (int s = 0; s < 4; s++) begin

@@ -197,6 +197,9 @@ package hiz_ref_pkg;
     logic [23:0] qmax;
     test_t depth;
     test_t stencil;
+    if (quad.mask == 4'd0) begin
+      return VERDICT_REJECT;
+    end
     st = face_state(ds, quad.back_facing);
     quad_range(quad, qmin, qmax);
     depth = depth_test(ds, qmin, qmax, meta);
