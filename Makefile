@@ -31,7 +31,7 @@ SLICE_LAYOUT_TARGET ?= layout-slice
 CLUSTER_LAYOUT_TARGET ?= layout-cluster
 
 # checks that CI runs on each level; mutants join once the bench passes
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # A checksum file is rewritten only when the checksums of its inputs change,
 # so a stage is redone on a change of content and never on a date alone.
