@@ -64,3 +64,5 @@ flat-timing-2,3c2baaa,hiz_cluster,flat timing,0.009,0.000,-0.067,,,,
 flat-timing-3,3c2baaa,hiz_cluster,flat timing between registers,0.009,0.000,0.011,,,,
 power-ratios-1,3c2baaa,hiz_cluster,power ratios,,,,,,,
 signoff-slice-full-2,3c2baaa,hiz_slice,sign-off,0.000,0.000,0.006,0,0,4091.4,25237
+mut-slice-2,1084f1b,hiz_slice,sign-off bench mutants,,,,,,,
+mut-slice-3,56ac1eb,hiz_slice,sign-off bench mutants,,,,,,,
