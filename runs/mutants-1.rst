@@ -47,3 +47,25 @@ metadata it decided on, and 105 reloads the macro address only in clocks with
 no read. None of these four can be seen at the ports. Survivor 1 changes the
 retire order at one entry only; a case that puts the MC-6 starvation through
 each of the sixteen entries would reach it, and is not written.
+
+The top
+-------
+
+Run ``mut-top-1`` is ``signoff run signoff/hiz_cluster.toml --only
+bench,mutants`` at ``56ac1eb`` (33 minutes). The top's draw runs over both
+levels' RTL. Control logic now passes (at least 14 of 20), and 23 of 30 are
+caught in the draw over all modules (at least 26), against 22 and 13 in
+``signoff-cluster-full-1`` with the older bench.
+
+.. code-block:: text
+
+   1    slice  pending.sv:91    one bit of the pending-way query inverted
+   3    top    regfile.sv:161   a slice's completion errors not counted
+   14   top    cpl_router.sv:34 a reset constant of the completion valid flags
+   20   slice  update.sv:158    the wait for a pending count not released by completions
+   22   top    ram.sv:23        bit 120 of a backing-store read (a reserved bit) inverted
+   25   slice  pkg.sv:77        one bit of the pseudo-LRU update
+   27   slice  pending.sv       bit 36 of an entry's live metadata written inverted
+
+The miss is listed in ``signoff/pending``; each survivor other than 22, whose
+bit the design never reads, needs a better test.

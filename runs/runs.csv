@@ -67,3 +67,4 @@ signoff-slice-full-2,3c2baaa,hiz_slice,sign-off,0.000,0.000,0.006,0,0,4091.4,252
 mut-slice-2,1084f1b,hiz_slice,sign-off bench mutants,,,,,,,
 mut-slice-3,56ac1eb,hiz_slice,sign-off bench mutants,,,,,,,
 signoff-cluster-full-1,f436743,hiz_cluster,sign-off,0.000,0.000,0.010,0,0,4919.5,34756
+mut-top-1,56ac1eb,hiz_cluster,sign-off bench mutants,,,,,,,
