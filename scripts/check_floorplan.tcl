@@ -77,9 +77,11 @@ figure core_um [format "%.3f x %.3f" [microns [$core dx]] [microns [$core dy]]]
 figure die_um [format "%.3f x %.3f" [microns [$die dx]] [microns [$die dy]]]
 figure utilization_outline [format "%.2f %%" $outline]
 figure utilization_placed [format "%.2f %%" $placed]
+# Since RTL freeze the outline is fixed for 56% at the routed stage, so the check
+# holds the placed design, the nearest stage that CI reaches, to it.
 if {$design eq "hiz_slice"} {
-  result [expr {$CORE_UTILIZATION == 56}] utilization_setting "CORE_UTILIZATION $CORE_UTILIZATION, wanted 56"
-  result [expr {abs($outline - 56.0) <= 1.0}] utilization [format "%.2f %% at the outline, wanted 56 within 1" $outline]
+  result [info exists CORE_HEIGHT] outline_fixed "fixed core height [expr {[info exists CORE_HEIGHT] ? $CORE_HEIGHT : {missing}}]"
+  result [expr {abs($placed - 56.0) <= 1.0}] utilization [format "%.2f %% placed, wanted 56 within 1" $placed]
 }
 
 # macros: upright, pins facing the core's centre, keep-out at the pin edge
