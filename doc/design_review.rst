@@ -184,10 +184,11 @@ run (``+test=NAME``) or the flow step that covers the case.
        tile every third clock keeps a quad of it in S1 to S3 in every clock,
        so the retire never fires and a flush never starts.
      - serious
-     - After 8 clocks of waiting, issue stops until the retire fires. This
-       delays hits behind it by up to four clocks, which breaks the 12-clock
-       limit for a four-quad bundle: open, with the fix given in the
-       specification.
+     - The retire fires in any clock with S3 empty, with the pending match
+       masked with the valid entries in S2 and S3 (MC-5), so a one-clock hold
+       after 8 clocks of waiting suffices. The model passes with it. The
+       earlier fix, a hold until the retire fired, delayed hits behind it by
+       up to four clocks and broke the 12-clock limit for a four-quad bundle.
      - ``same_tile``, ``make model``; ``bundle`` fails
    * - MC-4
      - Message model without the interlock: an eviction's merge is in flight
@@ -196,6 +197,40 @@ run (``+test=NAME``) or the flow step that covers the case.
      - serious
      - Same fix as DR-9. The model passes with it.
      - ``flush``, ``make model``
+   * - MC-5
+     - Pipeline model, retire with quads of its tile in S1 and S2 and no valid
+       mask on the S2 match: the retire freed T's entry while C of T was in
+       S1, B of another tile allocated the entry at the next edge, and C took
+       it as its own and wrote its accepted update into it.
+     - serious
+     - The match is masked with the valid entries in S2 and again in S3,
+       because without the S3 mask MC-2 recurs. The model passes with it.
+     - ``ambiguous``, ``make model``
+   * - MC-6
+     - Pipeline model with two entries and the retire taking the lowest
+       index: entry 1 was marked, and entry 0 retired first as the lower
+       index, was taken again by its tile's ambiguous quad, was marked just
+       before the held gap and took that too. Each retire restarted the
+       counter, and entry 1 waited past twice the single-entry bound. If this
+       repeats at every gap, entry 1 never retires and a flush never starts.
+     - serious
+     - Round robin from the entry after the last retire. The model with two
+       entries passes with it and stops on this case without it.
+     - ``ambiguous``, ``make model-long``
+   * - MC-7
+     - Pipeline model with two entries and plain quads at three depths: an
+       entry lost a held gap to the other entry by round robin, the other
+       entry was taken again by its tile and retired joined with an accepted
+       quad of that tile in S3, and the join restarted the counter, so the
+       first entry waited past twice the single-entry bound. A joined retire
+       restarts the counter and moves the pointer whatever entry waits, so
+       joins of other entries no more than 8 clocks apart keep a marked entry
+       from every held gap.
+     - serious
+     - Open. With the counter restarted and the pointer moved only by a
+       retire into an empty S3, the model passes in that configuration. The
+       RTL restarts the counter and moves the pointer at every retire.
+     - ``make model-long``, no testbench case
    * - AR-1
      - Change after the review: the slice reads all four data macros with the
        tag macro in S1, because a read of the hit way alone would drive the

@@ -560,8 +560,7 @@ entry at that same edge. When it joins a quad in S3, the metadata written is
 that quad's result, which the quad also loads into the first forwarding
 register, and the quad itself writes nothing to the macro because its tile is
 still pending in that clock. Where several entries can retire, the first one at
-or after the entry that follows the last retire is taken, so no entry with the
-flag set waits behind entries flagged after it.
+or after the entry that follows the last retire is taken.
 
 Quads of the tile may be in S1 and S2 at the retire edge. Their pending search
 is masked with the entries that are still valid, in S2 and again in S3, so a
@@ -572,11 +571,19 @@ register, and a later quad finds the retired metadata in a forwarding register
 or the macro. A freed entry can be allocated again only from the next edge on,
 by a quad that S3 then sees through the allocation of the quad ahead.
 
-To avoid starvation, when an entry with the flag set has waited 8 clocks while
-S3 holds quads of other tiles, S1 issues nothing for one clock. The gap reaches
+To avoid starvation, a counter runs in every clock in which an entry has the
+flag set, and restarts at every retire. When it reaches 8, S1 issues nothing
+for one clock. The gap reaches
 S3 two clocks later and the retire takes it. A fill written in that clock takes
 the gap instead, and the hold repeats 8 clocks later. The hold delays the quads
 behind it by one clock.
+
+A joined retire also restarts the counter and moves the round-robin start. The
+pipeline model shows that joins of other entries, each within 8 clocks of the
+last, can then keep the held gap away from a waiting entry without bound
+(counterexample MC-7, open). Restarting the counter and moving the start only
+at a retire into an empty S3 removes it in the model; the frozen RTL does not
+have that change.
 
 An earlier rule blocked the retire while any quad of its tile was in S1 to S3.
 A hold of one clock could not then guarantee the retire (counterexample MC-3 of

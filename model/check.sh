@@ -25,7 +25,9 @@ for setting in "$@"; do
   fi
 done
 
-rumur --threads "$threads" --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log"
+# whole states in a trace, because a difference trace can hide a change of a scalarset value
+rumur --threads "$threads" --counterexample-trace full --output "$out/$name.c" "$out/$name.m" \
+  > "$out/$name.rumur.log"
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 start=$(date +%s)

@@ -1,15 +1,23 @@
 const
   RETIRE_FIXED: true;
+  RETIRE_IN_FLIGHT: true;
+  S2_VALID_MASK: true;
+  S3_VALID_MASK: true;
   FORWARD_FIXED: true;
-  HOLD_UNTIL_RETIRE: true;
+  HOLD_UNTIL_RETIRE: false;
+  RETIRE_JOIN: true;
+  JOIN_QUAD_RESULT: true;
+  RETIRE_ROUND_ROBIN: true;
+  JOIN_RESTARTS_HOLD: true;
 
   TILES: 2;
   ENTRIES: 1;
   CREDITS: 2;
   FAR: 2;
-  RETIRE_WAIT: 1;
-  WAIT_LIMIT: 4;
+  RETIRE_WAIT: 4;
+  WAIT_LIMIT: ENTRIES * (RETIRE_WAIT + 4);
   REPLAY_DEPTH: 3;
+  KINDS: 2 * FAR;
 
 type
   depth_t: 0..FAR;
@@ -18,6 +26,8 @@ type
   count_t: 0..CREDITS;
   age_t: 0..REPLAY_DEPTH;
   wait_t: 0..WAIT_LIMIT;
+  starve_t: 0..RETIRE_WAIT-1;
+  match_t: array [entry_t] of boolean;
   slot_t: 0..REPLAY_DEPTH-1;
   verdict_t: enum { ACCEPT, REJECT, AMBIGUOUS };
 
@@ -47,8 +57,7 @@ type
   end;
 
   lookup_t: record
-    pending: boolean;
-    entry: entry_t;
+    match: match_t;
     macro: bounds_t;
   end;
 
@@ -72,6 +81,7 @@ var
 
   s1: quad_t;
   s2: quad_t;
+  s2_match: match_t;
   s3: quad_t;
   s3_lookup: lookup_t;
   s4_write: meta_register_t;
@@ -82,6 +92,9 @@ var
   entries: array [entry_t] of entry_state_t;
   replay: array [slot_t] of quad_t;
   credits: count_t;
+  starve: starve_t;
+  starve_hold: boolean;
+  retire_start: entry_t;
 
   -- downstream unit
   rmw_count: array [tile_t] of count_t;
@@ -160,8 +173,8 @@ end;
 
 procedure free_entry(var x: entry_state_t);
 begin
-  -- a freed entry keeps its flops, which a stale S3 pointer still reads
-  if RETIRE_FIXED then
+  -- a freed entry keeps its flops, which an unmasked S3 match still reads
+  if S3_VALID_MASK then
     undefine x;
   end;
   x.valid := false;
@@ -188,19 +201,15 @@ begin
   assert placed "intake buffer replay overflow";
 end;
 
-function holding(): boolean;
+function marked_any(): boolean;
 begin
-  return exists i: entry_t do
-           entries[i].valid & entries[i].retire &
-           (HOLD_UNTIL_RETIRE ? entries[i].wait >= RETIRE_WAIT
-                              : entries[i].wait = RETIRE_WAIT)
-         end;
+  return exists i: entry_t do entries[i].valid & entries[i].retire end;
 end;
 
 -- new quad into S1 unless S3 squashes
 function port_open(): boolean;
 begin
-  return !replay[0].valid & !(s1.valid & s1.waiting) & !holding();
+  return !replay[0].valid & !(s1.valid & s1.waiting) & !starve_hold;
 end;
 
 startstate
@@ -215,6 +224,7 @@ begin
 
   clear_quad(s1);
   clear_quad(s2);
+  undefine s2_match;
   clear_quad(s3);
   undefine s3_lookup;
   clear_register(s4_write);
@@ -230,6 +240,9 @@ begin
     clear_quad(replay[i]);
   end;
   credits := CREDITS;
+  starve := 0;
+  starve_hold := false;
+  retire_start := 0;
 end;
 
 -- one clock edge
@@ -241,10 +254,11 @@ var
   source, updated, snapshot: bounds_t;
   verdict: verdict_t;
   pending_tile, allocated, commit, squash, loads_fwd1, writes_macro, sends_ambiguous: boolean;
-  last, matched, retiring, advance, hold, stalled: boolean;
+  last, matched, retiring, joining, gap, restart, advance, hold, flagged: boolean;
   next_entries: array [entry_t] of entry_state_t;
   next_fwd1, next_fwd2, next_s4_write, next_s4_ambiguous: meta_register_t;
   next_s1, next_s2, next_s3: quad_t;
+  next_s2_match: match_t;
   next_lookup: lookup_t;
   next_replay: array [slot_t] of quad_t;
 begin
@@ -264,12 +278,11 @@ begin
   if s3.valid then
     t := s3.tile;
     d := s3.depth;
-    pending_tile := s3_lookup.pending;
-    if pending_tile then
-      e := s3_lookup.entry;
-      if RETIRE_FIXED then
-        assert entries[e].valid & entries[e].tile = t
-          "S3 quad points at a freed pending entry";
+    for i: entry_t do
+      if s3_lookup.match[i] & (entries[i].valid | !S3_VALID_MASK) then
+        assert !pending_tile "S3 quad selects two pending entries";
+        pending_tile := true;
+        e := i;
       end;
     end;
 
@@ -311,6 +324,11 @@ begin
   end;
 
   if commit & verdict != REJECT then
+    if pending_tile & RETIRE_FIXED then
+      assert entries[e].valid "S3 quad updates a freed pending entry";
+      assert entries[e].tile = t "S3 quad updates the entry of another tile";
+    end;
+
     updated := join(source, point(d));
     newest[t] := updated;
     if verdict = ACCEPT then
@@ -382,12 +400,17 @@ begin
     end;
   end;
 
-  -- retire into the empty S4 slot
+  -- retire into the empty S4 slot, or with an accepted quad of its tile
+  gap := (RETIRE_FIXED & RETIRE_IN_FLIGHT) ? !s3.valid : !loads_fwd1;
+  joining := RETIRE_JOIN & RETIRE_FIXED & RETIRE_IN_FLIGHT &
+             commit & verdict = ACCEPT & pending_tile;
   retiring := false;
-  if !loads_fwd1 then
+  for pass: 0..1 do
     for i: entry_t do
-      if !retiring & entries[i].valid & entries[i].retire then
-        if !RETIRE_FIXED | !tile_in_s1_to_s3(entries[i].tile) then
+      if !retiring & entries[i].valid & entries[i].retire &
+         (pass = 1 | !RETIRE_ROUND_ROBIN | i >= retire_start) then
+        if gap & (!RETIRE_FIXED | RETIRE_IN_FLIGHT | !tile_in_s1_to_s3(entries[i].tile)) |
+           joining & i = e then
           retiring := true;
           r := i;
         end;
@@ -404,8 +427,11 @@ begin
   elsif retiring then
     next_s4_write.valid := true;
     next_s4_write.tile := entries[r].tile;
-    next_s4_write.meta := entries[r].live;
-    free_entry(next_entries[r]);
+    if joining & JOIN_QUAD_RESULT then
+      next_s4_write.meta := updated;
+    else
+      next_s4_write.meta := entries[r].live;
+    end;
   end;
 
   -- forwarding registers
@@ -425,6 +451,15 @@ begin
     next_fwd2.meta := next_entries[c].live;
   end;
 
+  -- retired entry and round-robin pointer
+  restart := retiring & (gap | JOIN_RESTARTS_HOLD);
+  if retiring then
+    free_entry(next_entries[r]);
+  end;
+  if restart & RETIRE_ROUND_ROBIN then
+    retire_start := (r + 1) % ENTRIES;
+  end;
+
   clear_register(next_s4_ambiguous);
   if sends_ambiguous then
     next_s4_ambiguous.valid := true;
@@ -432,13 +467,24 @@ begin
     next_s4_ambiguous.meta := snapshot;
   end;
 
-  -- retire wait and issue hold
-  stalled := s1.valid & s1.waiting & !resource_free(s1.tile);
-  hold := holding();
+  -- starvation counter and issue hold
+  hold := starve_hold;
+  flagged := marked_any();
+  if !flagged | restart then
+    starve := 0;
+    starve_hold := false;
+  elsif HOLD_UNTIL_RETIRE & starve = RETIRE_WAIT - 1 then
+    starve_hold := true;
+  else
+    starve_hold := starve = RETIRE_WAIT - 1;
+    starve := (starve + 1) % RETIRE_WAIT;
+  end;
+
+  -- a flagged entry must retire by its WAIT_LIMIT-th flagged clock
   for i: entry_t do
     if next_entries[i].valid & next_entries[i].retire &
-       entries[i].valid & entries[i].retire & !stalled then
-      assert next_entries[i].wait < WAIT_LIMIT "retire starved";
+       entries[i].valid & entries[i].retire then
+      assert next_entries[i].wait + 1 < WAIT_LIMIT "retire starved";
       next_entries[i].wait := next_entries[i].wait + 1;
     end;
   end;
@@ -448,6 +494,7 @@ begin
   clear_quad(next_s1);
   clear_quad(next_s2);
   clear_quad(next_s3);
+  undefine next_s2_match;
   undefine next_lookup;
   if squash then
     for i: slot_t do
@@ -463,25 +510,25 @@ begin
   else
     if s2.valid then
       next_s3 := s2;
-      next_lookup.pending := false;
       for i: entry_t do
-        if entries[i].valid & entries[i].tile = s2.tile then
-          next_lookup.pending := true;
-          next_lookup.entry := i;
-        end;
+        next_lookup.match[i] := s2_match[i] & (entries[i].valid | !S2_VALID_MASK);
       end;
       -- S3 correction for an allocation at this edge
-      if !next_lookup.pending & allocated & t = s2.tile then
-        next_lookup.pending := true;
-        next_lookup.entry := e;
+      if allocated & t = s2.tile then
+        next_lookup.match[e] := true;
       end;
       next_lookup.macro := macro[s2.tile];
     end;
 
+    -- S1 search, with the S2 correction for an allocation at this edge
     advance := s1.valid & (!s1.waiting | resource_free(s1.tile));
     if advance then
       next_s2 := s1;
       next_s2.waiting := false;
+      for i: entry_t do
+        next_s2_match[i] := (entries[i].valid & entries[i].tile = s1.tile) |
+                            (allocated & e = i & t = s1.tile);
+      end;
     end;
 
     if s1.valid & !advance then
@@ -539,6 +586,7 @@ begin
   end;
   s1 := next_s1;
   s2 := next_s2;
+  s2_match := next_s2_match;
   s3 := next_s3;
   s3_lookup := next_lookup;
   s4_write := next_s4_write;
@@ -549,13 +597,13 @@ begin
   replay := next_replay;
 end;
 
-function new_quad(t: tile_t; kind: 0..3): quad_t;
+function new_quad(t: tile_t; kind: 0..KINDS-1): quad_t;
 var q: quad_t;
 begin
   q.valid := true;
   q.tile := t;
-  q.stencil := kind >= 2;
-  q.depth := kind % 2;
+  q.stencil := kind >= FAR;
+  q.depth := kind % FAR;
   q.waiting := false;
   q.age := 0;
   return q;
@@ -592,7 +640,7 @@ begin
   clock(no_quad(), no_completion());
 end;
 
-ruleset t: tile_t; kind: 0..3 do
+ruleset t: tile_t; kind: 0..KINDS-1 do
 rule "clock with a new quad"
   port_open()
 ==>
@@ -610,7 +658,7 @@ begin
 end;
 end;
 
-ruleset t: tile_t; kind: 0..3; u: tile_t do
+ruleset t: tile_t; kind: 0..KINDS-1; u: tile_t do
 rule "clock with a new quad and a completion"
   port_open() & rmw_count[u] > 0
 ==>
