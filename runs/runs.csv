@@ -68,3 +68,4 @@ mut-slice-2,1084f1b,hiz_slice,sign-off bench mutants,,,,,,,
 mut-slice-3,56ac1eb,hiz_slice,sign-off bench mutants,,,,,,,
 signoff-cluster-full-1,f436743,hiz_cluster,sign-off,0.000,0.000,0.010,0,0,4919.5,34756
 mut-top-1,56ac1eb,hiz_cluster,sign-off bench mutants,,,,,,,
+signoff-slice-full-3,c458d8d,hiz_slice,sign-off recorded,0.000,0.000,0.006,0,0,4091.4,25237
