@@ -58,6 +58,13 @@ help:
 	@echo 'own-checks           scan shift, flat timing, power ratios and the four-state check'
 	@echo 'power-ratios         idle and quarter-load power against full load on the routed netlists'
 	@echo 'flat-timing          flat timing of both levels at SS and FF'
+	@echo 'handoff              views of both levels into build/handoff from the routed databases build/hiz_slice/8_final.odb'
+	@echo '                     and build/hiz_cluster/8_final.odb: GDS, LEF, netlist, SDC of each mode, one SPEF a level'
+	@echo '                     (the platform has one set of extraction rules, used at every corner), and the slice'
+	@echo '                     timing views at SS, TT and FF; then model-check'
+	@echo 'model-check          the slice timing views in build/handoff against the routed slice at each corner'
+	@echo 'summary-figures      IR drop per rail and level, and the Vt mix, from the routed levels and their sign-off runs'
+	@echo 'clock-latency        clock insertion delays of the routed top at SS, TT and FF'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
 
 tool-versions:
@@ -254,9 +261,9 @@ POWER_SIM = $(VERILATOR) --binary -j $(POWER_SIM_THREADS) \
   --timescale 1ns/1ps --trace-vcd --trace-underscore --x-initial unique --x-assign unique
 
 # idle and quarter-load power against full load: the bench on the routed netlists
-# at the typical corner, macro power estimated from the models' access counts.
-# The netlists are hashed rather than named as prerequisites, so that this
-# target never starts a layout.
+# at the typical corner, macro power estimated from each macro's enables in the
+# window. The netlists are hashed rather than named as prerequisites, so that
+# this target never starts a layout.
 .PHONY: power-ratios
 POWER_DIR := $(BUILD)/power
 POWER_NETLISTS := $(BUILD)/hiz_slice/final.v $(BUILD)/hiz_cluster/final.v
@@ -282,4 +289,121 @@ $(POWER_DIR)/obj/hiz_cluster_tb: $(POWER_DIR)/netlists.sum $(POWER_DIR)/cells.v 
 
 power-ratios: $(POWER_DIR)/obj/hiz_cluster_tb
 	python3 scripts/power_ratios.py --sim $< --sta '$(STA)' --build $(BUILD) --platform $(PLATFORM_DIR) \
-	  --out $(POWER_DIR) --period-ns $(BENCH_PERIOD_NS)
+	  --out $(POWER_DIR) --period-ns $(BENCH_PERIOD_NS) --jobs $(POWER_SIM_THREADS)
+
+# hand-off views of both levels, named by level, corner and the checkout's commit,
+# with a '+' where tracked files differ from it. Every source that the layouts'
+# checksum files list must match this checkout, so that the commit holds the
+# sources that they were built from. The inputs are hashed rather than named as
+# prerequisites, so that this target never starts a layout.
+.PHONY: handoff model-check
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := hiz_slice hiz_cluster
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow:ss typical:tt fast:ff
+
+# read once, when first used
+HANDOFF_COMMIT = $(eval HANDOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2> /dev/null)$(if \
+  $(shell git status --porcelain --untracked-files=no 2> /dev/null),+))$(HANDOFF_COMMIT)
+
+HANDOFF_LAYOUT_SUMS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(level)/,synth.sum \
+  1_floorplan.sum 2_pdn.sum 3_scan.sum 4_place.sum 5_cts.sum 6_route.sum 7_eco.sum 8_final.sum final.sum)) \
+  $(SLICE_VIEWS)/views.sum
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(level)/,8_final.odb final.gds final.v final.spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) \
+  $(SLICE_LEF) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) $(HANDOFF_LAYOUT_SUMS) flow/handoff.tcl tools/tools.mk
+
+handoff: $(HANDOFF)/SHA256SUMS model-check
+	@ls -l $(HANDOFF)
+
+$(BUILD)/handoff.sum: FORCE
+	$(call checksums,$(HANDOFF_INPUTS),commit=$(HANDOFF_COMMIT))
+
+$(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.sum
+	@test -n '$(HANDOFF_COMMIT)' || { echo 'handoff: this checkout has no commit'; exit 1; }
+	@for sum in $(HANDOFF_LAYOUT_SUMS); do \
+	  tail -n +2 $$sum | awk '$$2 !~ /^(\/|build\/)/ && index($$2, "$(BUILD)/") != 1' | sha256sum --check --quiet --strict \
+	    || { echo "handoff: $$sum lists sources that differ from this checkout"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/handoff.sum $(HANDOFF)/sources.sha256
+
+# each level's layout, netlist, parasitics and constraints
+	@for level in $(HANDOFF_LEVELS); do \
+	  name=$(HANDOFF)/$$level.$(HANDOFF_COMMIT); \
+	  cp $(BUILD)/$$level/final.gds $$name.gds; \
+	  { echo "// $$level netlist, commit $(HANDOFF_COMMIT), from $(BUILD)/$$level/final.v"; \
+	    cat $(BUILD)/$$level/final.v; } > $$name.v; \
+	  { head -n 1 $(BUILD)/$$level/final.spef; \
+	    echo "// $$level parasitics, commit $(HANDOFF_COMMIT), from $(BUILD)/$$level/final.spef, at the platform's one extraction corner, for SS, TT and FF"; \
+	    tail -n +2 $(BUILD)/$$level/final.spef; } > $$name.spef; \
+	  for mode in $(HANDOFF_MODES); do \
+	    { echo "# $$level constraints, mode $$mode, commit $(HANDOFF_COMMIT), from constraints/$$level.$$mode.sdc"; \
+	      cat constraints/$$level.$$mode.sdc; } > $(HANDOFF)/$$level.$$mode.$(HANDOFF_COMMIT).sdc; \
+	  done; \
+	done
+
+# the slice's timing views and abstract
+	@for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%:*}; tag=$${pair#*:}; \
+	  { echo "/* hiz_slice timing model, corner $${tag^^}, commit $(HANDOFF_COMMIT), from $(SLICE_VIEWS)/hiz_slice_$$corner.lib */"; \
+	    cat $(SLICE_VIEWS)/hiz_slice_$$corner.lib; } > $(HANDOFF)/hiz_slice.$$tag.$(HANDOFF_COMMIT).lib; \
+	done
+	@{ echo "# hiz_slice abstract, commit $(HANDOFF_COMMIT), from $(SLICE_LEF)"; cat $(SLICE_LEF); } \
+	  > $(HANDOFF)/hiz_slice.$(HANDOFF_COMMIT).lef
+
+# the top's abstract, then the pins, supplies and obstructions of both
+	DB=$(BUILD)/hiz_cluster/8_final.odb LEF=$(HANDOFF)/hiz_cluster.new.lef \
+	  ABSTRACTS='$(HANDOFF)/hiz_slice.$(HANDOFF_COMMIT).lef hiz_slice $(HANDOFF)/hiz_cluster.new.lef hiz_cluster' \
+	  $(PNR) -exit flow/handoff.tcl > $(BUILD)/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff.log; exit 1; }
+	@grep '^abstract' $(BUILD)/handoff.log
+	@{ echo "# hiz_cluster abstract, commit $(HANDOFF_COMMIT), from $(BUILD)/hiz_cluster/8_final.odb"; \
+	  cat $(HANDOFF)/hiz_cluster.new.lef; } > $(HANDOFF)/hiz_cluster.$(HANDOFF_COMMIT).lef
+	rm $(HANDOFF)/hiz_cluster.new.lef
+
+	cd $(HANDOFF) && sha256sum * > ../handoff.sha256.new
+	mv $(BUILD)/handoff.sha256.new $@
+
+# the hand-off's slice timing views against its netlist and parasitics, the three
+# corners side by side; setup and hold of every input, clock to every output
+MODEL_TOLERANCE_PS ?= 2
+MODEL_CHECK = $(BUILD)/model_check
+
+model-check: $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(MODEL_CHECK)
+	@jobs=; failed=; \
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%:*}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEW=$(HANDOFF)/hiz_slice.$${pair#*:}.$(HANDOFF_COMMIT).lib \
+	    NETLIST=$(HANDOFF)/hiz_slice.$(HANDOFF_COMMIT).v SPEF=$(HANDOFF)/hiz_slice.$(HANDOFF_COMMIT).spef \
+	    REPORT=$(MODEL_CHECK)/$$corner.rpt TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+	    $(STA) -exit scripts/model_check.tcl > $(MODEL_CHECK)/$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!:$$corner"; \
+	done; \
+	for job in $$jobs; do wait $${job%:*} || failed="$$failed $${job#*:}"; done; \
+	for pair in $(HANDOFF_CORNERS); do sed -n '/^model check at\|^Error/,$$p' $(MODEL_CHECK)/$${pair%:*}.log; done; \
+	test -z "$$failed" || { echo "model check failed at:$$failed"; exit 1; }
+
+# IR drop per rail and level and the Vt mix, from the routed netlists and the
+# whole sign-off reports; the cluster counts four slices and the top
+.PHONY: summary-figures
+SUMMARY_REPORTS ?= $(BUILD)/signoff/hiz_slice/report.json $(BUILD)/signoff/hiz_cluster/report.json
+
+summary-figures:
+	python3 scripts/summary_figures.py \
+	  --netlist hiz_slice=$(BUILD)/hiz_slice/final.v --netlist hiz_cluster=$(BUILD)/hiz_cluster/final.v \
+	  --report hiz_slice=$(word 1,$(SUMMARY_REPORTS)) --report hiz_cluster=$(word 2,$(SUMMARY_REPORTS)) \
+	  --copies hiz_slice=4 --macro fakeregfile_128x64 --macro fakeram_256x128
+
+# clock insertion delays of the routed top, the slices by their timing views
+.PHONY: clock-latency
+CLOCK_LATENCY := $(BUILD)/clock_latency
+
+clock-latency:
+	@mkdir -p $(CLOCK_LATENCY)
+	@failed=; for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) CORNER=$$corner REPORT=$(CLOCK_LATENCY)/$$corner.rpt \
+	    $(STA) -exit scripts/clock_latency.tcl > $(CLOCK_LATENCY)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  cat $(CLOCK_LATENCY)/$$corner.rpt 2> /dev/null; \
+	done; test -z "$$failed" || { echo "clock latency failed at:$$failed"; exit 1; }
