@@ -1,92 +1,450 @@
 Quadrille-HIZ integration notes
 ===============================
 
-``hiz_cluster`` is delivered as a hard block of about 300 x 225 um in ASAP7,
-with its signal routing up to M7 and its supply mesh on M8 and M9. It contains
-four placed copies of the hardened partition ``hiz_slice``. Ports, formats and
-the register map are given in *Quadrille-HIZ interface*, and the design in
-*Quadrille-HIZ specification*.
+``hiz_cluster`` is delivered as a hard block with a 299.376 x 251.910 um die in
+ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
+carries no signals. It contains four placed copies of the hardened partition
+``hiz_slice``. Ports, formats and the register map are given in
+*Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
+The figures below are taken from the routed layouts ``layout-cluster-15`` (top)
+and ``layout-slice-10`` (slice), which are the layouts of the whole sign-off
+runs ``signoff-cluster-full-2`` and ``signoff-slice-full-4``.
 
 Clocks
 ------
 
-``clk`` is the 900 MHz core clock. ``s_axi_aclk`` must be ``clk`` divided by
-two from the same source, with its rising edges aligned to every other rising
-edge of ``clk``, because every path between the two clocks is timed as
-synchronous with one core period. The skew between the two clock pins is part
-of the integrator's clock budget. In scan shift both clocks run at 100 MHz.
+``clk`` is the 900 MHz core clock (1.111 ns). ``s_axi_aclk`` carries
+``axi_clk`` (2.222 ns), which must be ``clk`` divided by two from the same
+source, with its rising edges aligned to every other rising edge of ``clk``.
+The constraints time every path between the two clocks as synchronous with one
+core period, so the skew between the two clock pins is part of the
+integrator's clock budget. In scan shift both clocks run at 100 MHz, in phase.
+The block's constraints hold 27 ps of setup and 8 ps of hold uncertainty and
+5% early and late derates on cells and wires.
 
-Resets and partners
--------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 22 36
 
-Both resets are synchronous and active low. ``rst_n`` resets the core domain
-and must also reset the L2 port's partner and the RMW unit, so that no fill,
+   * - Port
+     - Edge
+     - Layer
+     - Pin centre (um)
+     - Feeds
+   * - ``clk``
+     - south
+     - M5
+     - x = 149.676, y = 0
+     - the ungated branch, and the root gate (placed at 148.230, 105.030),
+       which drives the trunk to the four slice clock pins and the top's gated
+       register trees
+   * - ``s_axi_aclk``
+     - west
+     - M4
+     - x = 0, y = 61.740
+     - the AXI4-Lite slave and the ``axi_clk`` side of the crossings
+
+The pin centres and the root gate's place are read from the routed top's DEF.
+Each slice takes its clock on M5 near the middle of its south edge, 35.148 um
+from its west edge.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Latencies are in ps from the clock port, midway between the early and the late
+arrival, which with the symmetric derates is the nominal delay. A range gives
+the earliest and the latest register of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock path
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to the top's 6,489 registers, mean
+     - 318.2
+     - 241.1
+     - 200.7
+   * - ``clk`` to the top's registers, range
+     - 301.9 to 333.5
+     - 228.9 to 254.6
+     - 190.6 to 214.1
+   * - ``s_axi_aclk`` to the top's 90 ``axi_clk`` registers, mean
+     - 316.3
+     - 242.7
+     - 201.9
+   * - ``s_axi_aclk`` to the ``axi_clk`` registers, range
+     - 312.9 to 322.1
+     - 239.9 to 247.1
+     - 199.3 to 205.4
+   * - ``clk`` to the four slice clock pins
+     - 156.6 to 158.7
+     - 117.6 to 119.9
+     - 98.0 to 100.2
+   * - Slice clock pin to the slice's 5,481 registers, mean
+     - 159.3
+     - 121.6
+     - 102.0
+   * - Slice clock pin to the slice's registers, range
+     - 146.5 to 178.6
+     - 111.9 to 137.3
+     - 93.4 to 117.3
+   * - ``clk`` to the slices' registers, mean
+     - 316.9
+     - 240.3
+     - 201.0
+
+The top's rows and the slice clock pins were measured with
+``scripts/clock_latency.tcl`` in OpenSTA (``CORNER`` slow, typical and fast)
+on the routed top's netlist and parasitics, with the slices by their timing
+views of the same corner, the functional constraints and propagated clocks.
+The constraints' ``BUFx4_ASAP7_75t_R`` drives the clock ports too. The routed
+layouts have one extraction, which serves all three corners.
+The slice's rows behind its pin are the abstract stage's register latencies
+without derates, as written beside the views of ``layout-slice-10``, and the
+last row adds their mean to the mean of the four pins. At every corner the
+top's ``clk`` registers, its ``axi_clk`` registers and the slices' registers
+take the clock within 2.5 ps of one another on average. The sign-off's own
+clock measure in ``signoff-cluster-full-2`` gives means of 324.4, 246.3 and
+205.3 ps for ``clk`` and 315.6, 242.3 and 201.6 ps for ``axi_clk`` at SS, TT
+and FF. The 6 ps between its ``clk`` figure and the one above was not traced.
+
+Resets
+------
+
+Both resets are synchronous and active low, so both clocks must run while they
+are held. ``rst_n`` is timed against ``clk`` and ``s_axi_aresetn`` against
+``axi_clk``, with the port budgets below. ``rst_n`` resets the core domain and
+must also reset the L2 port's partner and the RMW unit, so that no fill,
 completion or credit for a request made before the reset arrives after it. A
 reset loses the cluster's dirty metadata, so the metadata in L2 must be brought
 back to a state that describes the surface (for example the cleared surface)
 together with the reset. ``s_axi_aresetn`` resets only the register slave and
-may be used alone.
+may be used alone. The behaviour of each port during a reset is given in
+*Quadrille-HIZ interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - Reset
+     - Held low
+     - First legal access
+     - Bench run
+   * - ``rst_n``
+     - at least 4 ``clk`` cycles
+     - Completions, credits and fills are taken from the second rising edge
+       that samples ``rst_n`` high. The AXI4-Lite slave takes accesses once
+       the core domain has left reset, without waiting for the clears. Quads
+       are taken once ``quad_in_ready`` rises at the end of the post-reset
+       clears (``STATUS.ready``), about 261 clocks after ``rst_n`` rises in
+       the bench
+     - ``core_reset`` (reset of 4 and 8 clocks in mid-traffic, an ``ID`` read
+       in the first clock after it), ``reset_start`` (a bundle in the first
+       clock with ``quad_in_ready`` high)
+   * - ``s_axi_aresetn``
+     - at least 2 ``s_axi_aclk`` cycles
+     - An access offered in the first cycle after the reset waits for the
+       slave's readies and completes normally. The core domain is not
+       affected
+     - ``axi_reset`` (the reset during a write and during a read, and a read
+       in the first cycle after it)
+
+An AXI4-Lite access cut by ``rst_n`` is answered with SLVERR, and one cut by
+``s_axi_aresetn`` gets no response. The three runs pass in
+``signoff-cluster-full-2`` on the RTL and on the synthesized and routed
+netlists, and the 261 clocks are printed by its ``core_reset`` and
+``reset_start`` runs.
 
 Floorplan and pins
 ------------------
 
-The slices stand in a row along the north edge, and the top's strip, with the
-crossbar, the backing store and the I/O registers, lies south of them.
+The slices stand in a row along the north edge, 2.16 um apart, and the top's
+strip, with the crossbar, the backing store and the I/O registers, lies south
+of them. Every signal pin on the west and east edges lies within the strip,
+between 0.78 and 106.86 um from the south edge, and the slices start at
+108 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 10 10 68
 
    * - Edge
      - Pins
+     - Layer
+     - Content
    * - West
-     - quad input, AXI4-Lite, clocks, resets, scan and test
+     - 648
+     - M4
+     - quad input (453), AXI4-Lite with ``s_axi_aclk`` and ``s_axi_aresetn``
+       (108), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out`` (84)
    * - East
-     - results, ambiguous quads and their credits, completions
+     - 621
+     - M4
+     - results (68), ambiguous quads and their credits (456), completions (97)
    * - South
-     - L2 request and fill channels
+     - 261
+     - M5
+     - L2 request and fill channels (260), ``clk``
    * - North
+     - 0
+     -
      - none
 
-The quad input and the outputs are registered at the edge of the block, so the
-neighbouring units see one register and the external delays of the interface
-tables. The supply is taken from bumps at 50 um pitch on each rail onto the M8
-and M9 mesh.
+The counts are read from the routed top's DEF. The quad input and the outputs
+are registered at the edge of the block, so the neighbouring units see one
+register and the external delays of the port budgets.
 
 Hardened slice
 --------------
 
 ``hiz_slice`` is hardened once and placed four times, all in the same
-orientation, as ``u_slice0`` to ``u_slice3`` from west to east. Its views are
-the abstract (LEF), a timing model for each corner, the GDS and the routed
-netlist, and its RTL stays in the top's design for simulation. All 562 signal
-pins are on its south edge, its routing stops at M6, and its supply pins are
-its M6 straps, which the top's M7 straps join. Each slice port is driven or
-captured by a top register within 60 um of the pin. Inside, each slice holds
-five ``fakeregfile_128x64`` macros behind the wrapper ``hiz_regfile`` and its
-own entry clock gate, and the top holds four ``fakeram_256x128`` macros behind
-``hiz_ram``. Every macro stands upright. The SRAM power figures are estimates
-from an abstract model.
+orientation (R0), as ``u_slice0`` to ``u_slice3`` from west to east. Its
+abstract is 72.144 x 141.750 um. Its views are the abstract (LEF), a timing
+model for each corner (slow, typical, fast), the GDS and the routed netlist,
+and its RTL stays in the top's design for simulation. All 562 signal pins are on
+its south edge, its routing stops at M6, and its supply pins are its M6 straps,
+which the top's M7 straps join. Each slice port is driven or captured by a top
+register within 60 um of the pin. Inside, each slice holds five
+``fakeregfile_128x64`` macros behind the wrapper ``hiz_regfile`` and its own
+entry clock gate, and the top holds four ``fakeram_256x128`` macros behind
+``hiz_ram``. Every macro stands upright.
+
+Port budgets
+------------
+
+Each budget is the external delay outside the block, counted from the mean
+clock arrival at the port registers, with a minimum of 0 ns. Inputs are driven
+by a ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. The shift mode keeps the
+same budgets at its 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 12 16
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget (ns)
+   * - ``quad_in_valid``, ``quad_in_data``, ``quad_in_ready``
+     - west
+     - ``clk``
+     - 0.45
+   * - ``result_valid``, ``result_data``
+     - east
+     - ``clk``
+     - 0.56
+   * - ``amb_valid``, ``amb_data``, ``amb_credit``
+     - east
+     - ``clk``
+     - 0.50
+   * - ``cpl_valid``, ``cpl_data``
+     - east
+     - ``clk``
+     - 0.45
+   * - ``l2_req_*``, ``l2_fill_*``
+     - south
+     - ``clk``
+     - 0.61
+   * - ``s_axi_*`` and ``s_axi_aresetn``
+     - west
+     - ``axi_clk``
+     - 0.89
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - ``clk``
+     - 0.45
+
+A neighbour whose registers take the clock earlier or later than the cluster's
+port registers gains or loses that difference from its budget. In
+``signoff-cluster-full-2`` the 1,714 ``clk`` port registers lie within 10.3,
+11.3 and 12.2 ps of their mean at SS, TT and FF, and the 89 ``axi_clk`` port
+registers within 5.7, 4.2 and 3.3 ps. In flat timing (``flat-timing-7``) the
+port paths meet setup by 0.025 ns and hold by 0.027 ns at SS, and setup by
+0.237 ns and hold by 0.002 ns at FF.
+
+Every signal port of the slice has a budget of 0.45 ns on inputs and outputs,
+minimum 0, counted from the slice's mean register arrival. ``clk_enable`` has
+the same budget but is checked against the entry gate's own clock pin. The
+budget is derived in *Quadrille-HIZ specification*, section Targets and
+budgets. In ``signoff-slice-full-4`` the slice's 1,319 port registers lie
+within 16.5 ps of their mean at SS.
 
 Scan
 ----
 
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift. While
 ``test_mode`` is 1 every macro wrapper returns its registered write data, and
-while ``scan_en`` is 1 every clock gate is open. The 42 chains are mapped as in
-*Quadrille-HIZ interface*, section Scan: 8 for each slice and 10 for the top,
-whose first chain holds the ``axi_clk`` flops behind a lockup latch. On the
-frozen layouts a slice chain holds 685 or 686 flops and a top chain 657 or 658
-(``runs/layout-4.rst``).
+while ``scan_en`` is 1 every clock gate is open. ``scan_in`` and ``scan_out``
+are 42 bits wide. ``scan_in[8s + c]`` and ``scan_out[8s + c]`` are chain c of
+slice s, and bits 41 to 32 are the top's own chains.
 
-Software
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 16 38
+
+   * - Chains
+     - Bits
+     - Flops each
+     - Notes
+   * - Slice s, chains 0 to 6
+     - 8s to 8s + 6
+     - 685
+     - shift out inverted
+   * - Slice s, chain 7
+     - 8s + 7
+     - 686
+     -
+   * - Top, chain 0
+     - 32
+     - 657
+     - holds the ``axi_clk`` flops behind a lockup latch, shifts out inverted
+   * - Top, chains 1 to 9
+     - 33 to 41
+     - 658
+     -
+
+The chains hold 28,503 flops, 5,481 in each slice and 6,579 in the top, so
+686 shift clocks load the longest. The lengths and inversions are those that
+``scripts/scan_trace.py`` traces on the routed netlists, and the same as the
+flow's stitching reports. The scan shift simulation ``scan-shift-2`` shifted
+every chain of both levels on these netlists, with both resets held inactive,
+and measured the same lengths and inversions. The constraints time the
+functional mode and shift. Capture, with ``scan_en`` at 0 and ``test_mode`` at
+1, has no constraints of its own.
+
+Supplies and bumps
+------------------
+
+The block has one supply domain with the rails ``VDD`` and ``VSS``, and its
+supply pins are the M9 straps of the mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Layers
+     - Grid
+   * - Both
+     - M1, M2
+     - rails along the cell rows
+   * - Both
+     - M5, M6
+     - straps at 5.4 um, with the slice's M6 straps as its supply pins
+   * - Slice
+     - M5
+     - straps at 1.35 um over each register file, crossing its M4 supply bars
+   * - Top
+     - M5
+     - straps at 2.7 um over each backing-store memory
+   * - Top
+     - M7
+     - straps at 10.8 um, joined to the slices' M6 pins
+   * - Top
+     - M8, M9
+     - mesh of 1.6 um straps at a 6.25 um pitch, with no signals
+
+Bumps stand at a 50 um pitch on each rail, with the ``VSS`` bumps half a pitch
+off the ``VDD`` bumps in both directions. Each 16 um pad lands on the two or
+three M9 straps of its rail under it. The IR sources are written by
+``scripts/bump_sources.py`` from the routed top's DEF (``make bump-sources``)
+into ``signoff/hiz_cluster.bumps.toml``, and the IR figures hold for this
+pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 24 34
+
+   * - Rail
+     - Bumps
+     - Columns x rows
+     - First bump (um)
+     - Spacing
+   * - ``VDD``
+     - 30
+     - 6 x 5
+     - (6.76, 25.0)
+     - 50 um in x and y
+   * - ``VSS``
+     - 24
+     - 6 x 4
+     - (29.16, 50.0)
+     - 50 um in x and y
+
+The static IR-drop limit of 3% at 1.25 times the full-load power gives 2.4% at
+the workload's own power, which the specification splits into 1.8% for the top
+and 0.6% for a slice (*Quadrille-HIZ specification*, section Power grid and IR
+drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 36 28
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - Top
+     - 1.8%
+     - 0.60% on ``VSS``, 0.55% on ``VDD``
+     - ``signoff-cluster-full-2``
+   * - Slice
+     - 0.6%
+     - 0.27%
+     - ``signoff-slice-full-4``
+
+Registers and software
+----------------------
+
+The register slave is AXI4-Lite on ``s_axi_aclk``. Its addresses are 12-bit
+byte addresses whose bits 1:0 are ignored. The fields, reset values and
+access rules are given in *Quadrille-HIZ interface*, section Register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Offset
+     - Register
+     - Use
+   * - 0x000
+     - ``ID``
+     - identification, 0x4849_5A01
+   * - 0x004
+     - ``CTRL``
+     - flush request, clock-gating disable
+   * - 0x008
+     - ``STATUS``
+     - flush done and busy, ready, idle, bank busy flags
+   * - 0x00C
+     - ``ERROR``
+     - sticky partner faults, write 1 to clear
+   * - 0x010
+     - ``L2_BASE``
+     - base byte address of the metadata in L2
+   * - 0x014 to 0x01C
+     - ``ERR_CPL``, ``ERR_FILL``, ``ERR_CREDIT``
+     - counts of dropped completions, fills and credits
+   * - 0x040, 0x060
+     - ``BANK0``, ``BANK1``
+     - five draw-state words each
+   * - 0x100 + 0x10s
+     - ``ACCEPTED``, ``REJECTED``, ``AMBIGUOUS``, ``MISSES``
+     - result and miss counters of slice s
+
+Software keeps to these rules.
 
 - After a core reset, software waits for ``STATUS.ready``, then writes
   ``L2_BASE`` and the draw-state banks before the first quad is sent.
 - The two banks are used in turn. Software writes a bank only while its busy
   flag in ``STATUS`` is clear, and the rasterizer sends no quad naming that bank
   until the write has been answered. Quads of the other bank go on meanwhile.
+  A write to a bank whose flag is set is still made, and the verdicts of the
+  quads in flight that name that bank are then undefined.
 - A flush is requested by writing 1 to ``CTRL.flush`` and is complete when
   ``STATUS.flush_done`` is set. The RMW unit must keep returning completions
   until then, because the walk waits for every pending tile. A flush is needed
@@ -95,5 +453,25 @@ Software
   and an excess credit, each a fault of a partner. The bits are sticky and
   cleared by writing 1, and ``ERR_CPL``, ``ERR_FILL`` and ``ERR_CREDIT`` count
   the events. The cluster drops the stray message and goes on.
-- ``CTRL.gating_disable`` holds every clock gate open. It is meant for debug
-  and costs power.
+- ``CTRL.gating_disable`` holds the root gate and the slices' entry gates open.
+  It is meant for debug and costs power.
+
+Known limitations
+-----------------
+
+- The top is not signed off by the sign-off command. Its whole run
+  ``signoff-cluster-full-2`` passed 28 checks and failed only ``levels``,
+  because the slice's passing run judged the same GDS at another worktree's
+  path. Both levels' whole runs need repeating in one checkout. The slice is
+  signed off (``signoff-slice-full-4``).
+- In the top's own view, with the slices by their timing views, the setup arcs
+  into the slices read up to 25.7 ps worse at SS and 12.3 ps worse at FF than
+  flat timing (``flat-timing-7``). The view is the pessimistic one, and the
+  cause inside the view's tables was not traced.
+- The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``.
+  They have a typical timing view only, so they carry a 10% derate at every
+  corner, and their power figures (1.2 mW for each register file and 2.4 mW for
+  each memory at full rate) are estimates from an abstract model.
+- The sign-off's bench cannot see faults that only keep a clock gate open,
+  because the clock-gate check names signals inside the design and runs only
+  in the project's own bench (``make bench``).

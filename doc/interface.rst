@@ -35,7 +35,7 @@ interface alike.
    * - ``clk``
      - in
      - 1
-     - west
+     - south
      -
      - core clock, 900 MHz
    * - ``rst_n``
@@ -198,7 +198,7 @@ interface alike.
      - macro bypass, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40, 40
+     - 42, 42
      - west
      -
      - scan chains (see Scan)

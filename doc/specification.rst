@@ -1080,6 +1080,13 @@ levels' clock trees (the slice's tree starts after its own entry gate).
 ``clk_enable`` has the same budget but is checked against the entry gate's own
 clock pin, which is earlier than the slice's registers.
 
+Power figures are taken at the typical corner (TT, 0.7 V, 25 C) from the
+testbench's activity on the routed netlists with their parasitics: full load is
+run ``workload``, idle is run ``idle`` and quarter load is run ``quarter``. The
+register files and memories have no power model of their own, so their power is
+estimated from their enable counts at the full-rate figures of Planned size,
+and is kept apart from standard-cell power.
+
 Planned size
 ~~~~~~~~~~~~
 
