@@ -9,7 +9,7 @@ BENCH_MODELS := models/hiz_macro_stats_pkg.sv models/fakeregfile_128x64.sv model
   tb/cells/icg_model.sv
 BENCH_TB := tb/hiz_ref_pkg.sv tb/hiz_scoreboard_pkg.sv tb/hiz_traffic_pkg.sv tb/hiz_axi_master.sv \
   tb/hiz_l2_model.sv tb/hiz_quad_driver.sv tb/hiz_rmw_model.sv tb/hiz_shader_monitor.sv tb/hiz_cluster_tb.sv
-BENCH_CHECKS := tb/hiz_gate_check.sv
+BENCH_CHECKS := tb/hiz_gate_check.sv tb/hiz_retire_check.sv
 BENCH_PERIOD_NS ?= 1.111
 XCHECK_TB := tests/hiz_xcheck_tb.sv
 
