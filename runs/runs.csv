@@ -81,3 +81,15 @@ power-ratios-2,e8eda31,hiz_cluster,power ratios,,,,,,,
 scan-shift-2,e8eda31,both,scan shift,,,,,,,
 signoff-slice-full-4,b2a8938,hiz_slice,sign-off recorded,0.000,0.000,0.004,0,0,4045.1,24487
 signoff-cluster-full-2,9cd1640,hiz_cluster,sign-off recorded,0.000,0.000,0.002,0,0,4387.9,27587
+views-1,2873885,hiz_slice,timing views against the routed slice,,,,,,,
+power-ratios-3,1080ea0,hiz_cluster,power ratios with macro enables,,,,,,,
+power-ratios-4,2873885,hiz_cluster,power ratios with macro enables,,,,,,,
+clock-latency-1,2873885,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
+handoff-1,2873885,both,hand-off views and model check,,,,,,,
+model-long-1,2873885,model,two-entry pipeline model,,,,,,,
+bench-order-1,2873885,both,bench with the retire-order check,,,,,,,
+make-signoff-1,1080ea0,hiz_slice,make signoff,0.000,0.000,0.004,0,0,4045.1,24487
+make-signoff-1,1080ea0,hiz_cluster,make signoff,0.000,0.000,0.002,0,0,4387.9,27587
+release-slice-1,1080ea0,hiz_slice,release,0.000,0.000,0.004,0,0,4045.1,24487
+release-cluster-1,1080ea0,hiz_cluster,release,0.000,0.000,0.002,0,0,4387.9,27587
+summary-figures-1,2873885,both,IR per rail and Vt mix,,,,,,,
