@@ -6,9 +6,10 @@ ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
 carries no signals. It contains four placed copies of the hardened partition
 ``hiz_slice``. Ports, formats and the register map are given in
 *Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
-The figures below are taken from the routed layouts ``layout-cluster-15`` (top)
-and ``layout-slice-10`` (slice), which are the layouts of the whole sign-off
-runs ``signoff-cluster-full-2`` and ``signoff-slice-full-4``.
+The figures below are taken from the routed layouts of release 1.0, which are
+identical to ``layout-cluster-15`` (top) and ``layout-slice-10`` (slice), and
+from the release runs of the sign-off on them, ``release-cluster-1`` and
+``release-slice-1``.
 
 Clocks
 ------
@@ -96,8 +97,8 @@ the earliest and the latest register of the group.
      - 240.3
      - 201.0
 
-The top's rows and the slice clock pins were measured with
-``scripts/clock_latency.tcl`` in OpenSTA (``CORNER`` slow, typical and fast)
+The top's rows and the slice clock pins were measured by ``make
+clock-latency`` (run ``clock-latency-1``, ``scripts/clock_latency.tcl``) in OpenSTA (``CORNER`` slow, typical and fast)
 on the routed top's netlist and parasitics, with the slices by their timing
 views of the same corner, the functional constraints and propagated clocks.
 The constraints' ``BUFx4_ASAP7_75t_R`` drives the clock ports too. The routed
@@ -388,14 +389,21 @@ drop).
      - Limit
      - Measured
      - Run
-   * - Top
+   * - Top, with the slices' current
      - 1.8%
-     - 0.60% on ``VSS``, 0.55% on ``VDD``
-     - ``signoff-cluster-full-2``
+     - 1.29% on ``VDD``, 1.24% on ``VSS``
+     - ``release-cluster-1``
    * - Slice
      - 0.6%
-     - 0.27%
-     - ``signoff-slice-full-4``
+     - 0.28% on ``VDD``, 0.24% on ``VSS``
+     - ``release-slice-1``
+   * - Both, at 1.25 times the full-load power
+     - 3%
+     - 1.95% on ``VDD``, 1.85% on ``VSS``
+     - ``summary-figures-1``
+
+The top's worst points lie where its M7 straps join the supply pins of the
+westmost slice.
 
 Registers and software
 ----------------------
@@ -459,15 +467,19 @@ Software keeps to these rules.
 Known limitations
 -----------------
 
-- The top is not signed off by the sign-off command. Its whole run
-  ``signoff-cluster-full-2`` passed 28 checks and failed only ``levels``,
-  because the slice's passing run judged the same GDS at another worktree's
-  path. Both levels' whole runs need repeating in one checkout. The slice is
-  signed off (``signoff-slice-full-4``).
-- In the top's own view, with the slices by their timing views, the setup arcs
-  into the slices read up to 25.7 ps worse at SS and 12.3 ps worse at FF than
-  flat timing (``flat-timing-7``). The view is the pessimistic one, and the
-  cause inside the view's tables was not traced.
+- Both levels pass the sign-off's release runs (``release-slice-1``,
+  ``release-cluster-2``), but ``make signoff`` as one command failed at the top
+  on two checks (``runs/make-signoff-1.rst``) and was not repeated, so the
+  design is not signed off by the project's own rule.
+- The slice's timing views are pessimistic on eight inputs
+  (``quad_data[16:13]``, ``quad_data[27:25]`` and ``quad_valid``), by up to
+  26.3 ps of setup at SS and 12.3 ps at FF, and by up to 8.6 ps of hold at
+  ``quad_valid``, against the slice's own timing in the sign-off's timer. The
+  layout tool that writes them reads two state-dependent arcs of the kit's
+  AO332 and AO33 gates differently (``runs/views-1.rst``). The top's own view
+  therefore reads setup into the slices up to 25.7 ps worse than flat timing
+  (``flat-timing-7``). The error is on the safe side only, and flat timing
+  closes with every path.
 - The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``.
   They have a typical timing view only, so they carry a 10% derate at every
   corner, and their power figures (1.2 mW for each register file and 2.4 mW for

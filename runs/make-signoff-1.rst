@@ -42,6 +42,8 @@ paired. The same netlist and RTL passed this check in ``release-cluster-1``
 reading of the RTL (``read_slang-optimised``, written 85 minutes into the
 check), which the passing run's folder does not; its names for the
 two-dimensional counter array differ from the first reading's. The run's logs
-do not say why the second reading was made. The check is therefore not
-repeatable on this design under the load of two whole runs side by side, and
-was not run again alone for lack of time.
+do not say why the second reading was made. Under the load of two whole runs side by
+side the check took 79 minutes where it passed (``release-cluster-1``) and 88
+where it failed; on the otherwise idle machine it passed in 31 minutes
+(``release-cluster-2``). The check is therefore not repeatable on this design
+under load. ``make signoff`` was not run again, because it takes 3.4 hours.
