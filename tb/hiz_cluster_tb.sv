@@ -3017,28 +3017,37 @@ module hiz_cluster_tb;
     if (test_name != "reset_start") begin
       start();
     end
+    // Each run is forked as a process of its own and joined at once: the
+    // simulator then compiles each run's tasks as a function of its own, not all
+    // twelve runs as one (a single function of 20 MB of C++ took 25 minutes).
     case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "quarter": run_quarter();
-      "mixed": run_mixed();
-      "reset_start": run_reset_start();
-      "same_tile": run_same_tile();
-      "ambiguous": begin
-        run_ambiguous();
-        run_retire_starve();
-      end
-      "bundle": run_bundle();
-      "decision": begin
-        run_decision();
-        run_replacement();
-      end
-      "core_reset": run_core_reset();
-      "flush": begin
-        run_flush();
-        run_pending_table();
-      end
-      "axi_reset": run_axi_reset();
+      "workload": fork run_workload(); join
+      "idle": fork run_idle(); join
+      "quarter": fork run_quarter(); join
+      "mixed": fork run_mixed(); join
+      "reset_start": fork run_reset_start(); join
+      "same_tile": fork run_same_tile(); join
+      "ambiguous": fork
+        begin
+          run_ambiguous();
+          run_retire_starve();
+        end
+      join
+      "bundle": fork run_bundle(); join
+      "decision": fork
+        begin
+          run_decision();
+          run_replacement();
+        end
+      join
+      "core_reset": fork run_core_reset(); join
+      "flush": fork
+        begin
+          run_flush();
+          run_pending_table();
+        end
+      join
+      "axi_reset": fork run_axi_reset(); join
       default: board.error($sformatf("no run named %s", test_name));
     endcase
 
