@@ -96,3 +96,4 @@ summary-figures-1,2873885,both,IR per rail and Vt mix,,,,,,,
 record-power-1,1080ea0,hiz_cluster,power record renewed,,,,,,,
 release-cluster-2,916ce46,hiz_cluster,release,0.000,0.000,0.002,0,0,4387.9,27587
 ci-idle-1,916ce46,both,CI on an idle machine,,,,,,,
+ci-idle-2,fcdef27,both,CI on an idle machine,,,,,,,
