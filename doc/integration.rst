@@ -467,10 +467,6 @@ Software keeps to these rules.
 Known limitations
 -----------------
 
-- Both levels pass the sign-off's release runs (``release-slice-1``,
-  ``release-cluster-2``), but ``make signoff`` as one command failed at the top
-  on two checks (``runs/make-signoff-1.rst``) and was not repeated, so the
-  design is not signed off by the project's own rule.
 - The slice's timing views are pessimistic on eight inputs
   (``quad_data[16:13]``, ``quad_data[27:25]`` and ``quad_valid``), by up to
   26.3 ps of setup at SS and 12.3 ps at FF, and by up to 8.6 ps of hold at

@@ -97,3 +97,5 @@ record-power-1,1080ea0,hiz_cluster,power record renewed,,,,,,,
 release-cluster-2,916ce46,hiz_cluster,release,0.000,0.000,0.002,0,0,4387.9,27587
 ci-idle-1,916ce46,both,CI on an idle machine,,,,,,,
 ci-idle-2,fcdef27,both,CI on an idle machine,,,,,,,
+make-signoff-3,fcdef27,hiz_slice,make signoff,0.000,0.000,0.004,0,0,4045.1,24487
+make-signoff-3,fcdef27,hiz_cluster,make signoff,0.000,0.000,0.002,0,0,4387.9,27587
