@@ -65,3 +65,36 @@ The views of the first attempt stay in the flow and the hand-off, since their
 only error is pessimism. The check stays at 2 ps and fails, and the miss is
 listed. Writing the views with the sign-off's timer would also change the
 top's layout and require both whole sign-off runs again.
+
+Input buffers of the seven data inputs
+--------------------------------------
+
+A later reading of the routed slice (OpenSTA 3.1.0, SS, the views'
+constraints, on the layouts of ``make-signoff-3``) shows what the seven
+``quad_data`` inputs among the nine checks share. Each enters through a hold
+buffer ``HB1xp67_ASAP7_75t_R`` that drives ten loads, with output slews of 166
+to 196 ps, the slowest of the inputs read; on the worst path
+``input2311`` (``quad_data[25]``) gives 196 ps at the ``AO332x1`` whose A2 arc
+the two timers read differently:
+
+.. code-block:: text
+
+   quad_data[13]  input2298  HB1xp67_ASAP7_75t_R  fanout 10  slew 174.7 ps
+   quad_data[14]  input2299  HB1xp67_ASAP7_75t_R  fanout 10  slew 166.4 ps
+   quad_data[15]  input2300  HB1xp67_ASAP7_75t_R  fanout 10  slew 167.4 ps
+   quad_data[16]  input2301  HB1xp67_ASAP7_75t_R  fanout 10  slew 177.5 ps
+   quad_data[25]  input2311  HB1xp67_ASAP7_75t_R  fanout 10  slew 196.5 ps
+   quad_data[26]  input2312  HB1xp67_ASAP7_75t_R  fanout 10  slew 185.9 ps
+   quad_data[27]  input2313  HB1xp67_ASAP7_75t_R  fanout 10  slew 187.1 ps
+   quad_valid     input2394  BUFx3_ASAP7_75t_R    fanout  9  slew  42.1 ps
+   quad_data[0]   input2282  HB2xp67_ASAP7_75t_R  fanout  8  slew 138.1 ps  (agrees)
+   quad_data[40]  input2328  HB1xp67_ASAP7_75t_R  fanout  8  slew 157.1 ps  (agrees)
+
+The input buffers of these inputs are the kit's hold buffers; which flow step
+chose them (port buffering or hold repair) was not traced. The slews lie within the kit's limit, and the sign-off's electrical check passes,
+but they are where the two timers part on the complex gates' arcs. A fourth
+attempt, not made, is in the layout rather than in the views: a strong input
+buffer on each data input, with the hold delay after it, which would change
+both levels' layouts and every sign-off figure. ``quad_valid``, which enters
+through a ``BUFx3`` at 42 ps, differs on the ``AO33x2`` hold arc for another
+reason, which is not traced.
