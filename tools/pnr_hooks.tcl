@@ -8,3 +8,10 @@ proc route_on_layers {nets layers} {
 proc hold_repair_options {} {
   return {-hold_missed_only}
 }
+
+# timing views: the inputs of a gate that one signal drives are timed one by one,
+# as the sign-off's timer does; the layout tool's default times them as switching
+# together, which made the slice's views up to 26 ps pessimistic (runs/views-1.rst)
+proc view_timing_options {} {
+  set_joint_inputs 0
+}
