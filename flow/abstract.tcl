@@ -9,6 +9,9 @@ read_sdc $::env(VIEWS_SDC_FILE)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
+if {[info commands view_timing_options] ne ""} {
+  view_timing_options
+}
 
 file mkdir $build_dir/views
 set view $build_dir/views/${design}_$corner.lib
