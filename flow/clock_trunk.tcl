@@ -40,6 +40,20 @@ proc slice_register_latency {corner} {
   return $latency
 }
 
+# the slices' mean register latency at a corner: their clock pins' mean latency and the
+# views' register latency behind the pin
+proc slice_latency {pins corner} {
+  return [expr {[mean [lmap pin $pins {pin_latency $pin $corner}]] + [slice_register_latency $corner]}]
+}
+
+proc report_slice_pins {report pins label} {
+  foreach corner {slow fast} {
+    set latencies [lmap pin $pins {pin_latency $pin $corner}]
+    puts $report [format "%s, %s: slice clock pins %s ps, slice registers %.1f ps behind them" $corner $label \
+      [join [lmap value $latencies {format %.1f $value}] " "] [slice_register_latency $corner]]
+  }
+}
+
 # a buffer of the trunk at a point in microns, between two nets
 proc trunk_buffer {name master x y input output} {
   set block [ord::get_db_block]
@@ -177,15 +191,19 @@ proc instance_name {inst} {
   return $name
 }
 
-# Delay stages until the latency that the script measures reaches the target within the
-# tolerance; each stage puts a buffer ahead of every branch. The last stage then takes
-# whichever trim cell brings the latency nearest the target, or is taken out again.
+# Delay stages until the latency that the script measure gives reaches the latency that
+# the script target gives, within the tolerance; each stage puts a buffer ahead of every
+# branch. The last stage then takes whichever trim cell brings the latency nearest the
+# target, or is taken out again. The target is measured again after every change: a
+# stage takes its branch's load off the net that it shares with the target's path (the
+# root gate drives the trunk too), which speeds that path up.
 proc delay_to_target {branches prefix measure target} {
   set stages 0
   set latency [eval $measure]
-  set before $latency
+  set goal [eval $target]
+  set before [expr {$latency - $goal}]
   set last {}
-  while {$latency < $target - $::CLOCK_BALANCE_TOLERANCE} {
+  while {$latency < $goal - $::CLOCK_BALANCE_TOLERANCE} {
     if {$stages >= $::CLOCK_DELAY_LIMIT} {
       error "$prefix stays [format %.1f [expr {$target - $latency}]] ps early after $stages delay stages"
     }
@@ -199,19 +217,20 @@ proc delay_to_target {branches prefix measure target} {
     }
     incr stages
     estimate_parasitics -placement
-    set before $latency
+    set before [expr {$latency - $goal}]
     set latency [eval $measure]
+    set goal [eval $target]
   }
   if {$stages == 0} {
-    return [list 0 $latency]
+    return [list 0 $latency $goal]
   }
-  set best [list [expr {abs($latency - $target)}] $::CLOCK_DELAY_BUFFER]
+  set best [list [expr {abs($latency - $goal)}] $::CLOCK_DELAY_BUFFER]
   foreach cell $::CLOCK_TRIM_BUFFERS {
     foreach name $last {
       replace_cell [get_cells $name] $cell
     }
     estimate_parasitics -placement
-    set error [expr {abs([eval $measure] - $target)}]
+    set error [expr {abs([eval $measure] - [eval $target])}]
     if {$error < [lindex $best 0]} {
       set best [list $error $cell]
     }
@@ -219,12 +238,12 @@ proc delay_to_target {branches prefix measure target} {
   foreach name $last {
     replace_cell [get_cells $name] [lindex $best 1]
   }
-  if {abs($before - $target) < [lindex $best 0]} {
+  if {abs($before) < [lindex $best 0]} {
     remove_stage $last
     incr stages -1
   }
   estimate_parasitics -placement
-  return [list $stages [eval $measure]]
+  return [list $stages [eval $measure] [eval $target]]
 }
 
 # registers of one clock that meet registers of another, by their clock pins

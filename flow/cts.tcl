@@ -151,23 +151,20 @@ if {[info exists SLICE_PATTERN]} {
   }
   estimate_parasitics -placement
   set pins [lmap iterm $slice_clocks {get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
-  foreach corner {slow fast} {
-    set latencies [lmap pin $pins {pin_latency $pin $corner}]
-    puts $report [format "%s: slice clock pins %s ps, slice registers %.1f ps behind them" $corner \
-      [join [lmap value $latencies {format %.1f $value}] " "] [slice_register_latency $corner]]
-    dict set slice_latency $corner [expr {[mean $latencies] + [slice_register_latency $corner]}]
-  }
+  report_slice_pins $report $pins "trunk alone"
   set branches [register_branches [lindex $trunk_cells 0]]
   set start [mean_clock_arrival clk slow]
-  set target [dict get $slice_latency slow]
-  lassign [delay_to_target $branches clkdelay_clk {mean_clock_arrival clk slow} $target] stages latency
-  puts $report [format "clk: %d delay stages on %d branches, register latency %.1f ps to %.1f ps against %.1f ps" \
-    $stages [llength $branches] $start $latency $target]
+  set first_target [slice_latency $pins slow]
+  lassign [delay_to_target $branches clkdelay_clk {mean_clock_arrival clk slow} [list slice_latency $pins slow]] \
+    stages latency target
+  puts $report [format "clk: %d delay stages on %d branches, register latency %.1f ps to %.1f ps against %.1f ps (%.1f ps before the stages)" \
+    $stages [llength $branches] $start $latency $target $first_target]
   detailed_placement
   estimate_parasitics -placement
+  report_slice_pins $report $pins "with the stages"
   foreach corner {slow fast} {
     puts $report [format "%s: top registers %.1f ps, slice registers %.1f ps" $corner \
-      [mean_clock_arrival clk $corner] [dict get $slice_latency $corner]]
+      [mean_clock_arrival clk $corner] [slice_latency $pins $corner]]
   }
   set_dont_touch [lmap net $trunk_nets {$net getName}]
   set_dont_touch [lmap inst $trunk_cells {$inst getName}]
@@ -184,11 +181,11 @@ foreach clock [lrange $BALANCED_CLOCKS 1 end] {
   if {[llength $own] == 0 || [llength $other] == 0} {
     error "no registers of $clock meet registers of $reference"
   }
-  set target [mean [lmap pin $other {pin_latency $pin slow}]]
   set start [mean [lmap pin $own {pin_latency $pin slow}]]
   set loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
   set measure [list apply {{pins} {mean [lmap pin $pins {pin_latency $pin slow}]}} $own]
-  lassign [delay_to_target [list $loads] clkdelay_$clock $measure $target] stages latency
+  set reference_measure [list apply {{pins} {mean [lmap pin $pins {pin_latency $pin slow}]}} $other]
+  lassign [delay_to_target [list $loads] clkdelay_$clock $measure $reference_measure] stages latency target
   puts $report [format "%s: %d delay stages, %d registers meeting %s from %.1f ps to %.1f ps, against %.1f ps of %d %s registers" \
     $clock $stages [llength $own] $reference $start $latency $target [llength $other] $reference]
   foreach corner {slow fast} {
