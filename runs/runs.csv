@@ -99,3 +99,12 @@ ci-idle-1,916ce46,both,CI on an idle machine,,,,,,,
 ci-idle-2,fcdef27,both,CI on an idle machine,,,,,,,
 make-signoff-3,fcdef27,hiz_slice,make signoff,0.000,0.000,0.004,0,0,4045.1,24487
 make-signoff-3,fcdef27,hiz_cluster,make signoff,0.000,0.000,0.002,0,0,4387.9,27587
+views-2,eb14196,hiz_slice,timing views against the routed slice,,,,,,,
+layout-cluster-16,eb14196,hiz_cluster,detailed route,0.000,0.000,0.010,0,0,50952.2,28756
+clock-latency-2,eb14196,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
+flat-timing-8,eb14196,hiz_cluster,flat timing with ports,0.035,0.000,0.005,,,,
+layout-cluster-17,8e7962f,hiz_cluster,detailed route,0.000,0.000,0.010,0,0,50867.3,27305
+clock-latency-3,8e7962f,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
+flat-timing-9,8e7962f,hiz_cluster,flat timing with ports,0.036,0.000,0.005,,,,
+signoff-slice-full-5,8e7962f,hiz_slice,sign-off,0.000,0.000,0.004,0,0,4045.1,24487
+signoff-cluster-full-3,8e7962f,hiz_cluster,sign-off recorded,0.000,0.000,0.006,0,0,4343.7,27305

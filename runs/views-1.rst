@@ -45,6 +45,13 @@ into the slices up to 25.7 ps (SS) and 12.3 ps (FF) worse than flat timing
 (``flat-timing-4``): the worst figures agree with those above within 0.6 ps,
 and that item is therefore traced.
 
+Correction (``views-2``): the cause given above is wrong. The input slews
+are equal in both timers, and the layout tool's timer, by default, times the
+inputs of a gate that one signal drives as switching together, which adds
+about 18 ps on that A2 arc; OpenSTA times them one by one. With the layout tool
+set to time them one by one the views agree within 0.9 ps (``runs/views-2.rst``,
+the fourth attempt).
+
 Attempts to write views that agree
 ----------------------------------
 
