@@ -6,10 +6,11 @@ ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
 carries no signals. It contains four placed copies of the hardened partition
 ``hiz_slice``. Ports, formats and the register map are given in
 *Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
-The figures below are taken from the routed layouts of release 1.0, which are
-identical to ``layout-cluster-15`` (top) and ``layout-slice-10`` (slice), and
-from the release runs of the sign-off on them, ``release-cluster-1`` and
-``release-slice-1``.
+The figures below are taken from the routed layouts of commit ``5d76208``,
+which are identical to ``layout-cluster-17`` (top) and ``layout-slice-10``
+(slice, the same as in release 1.0), and from the sign-off runs on them
+(``make-signoff-4``, ``signoff-cluster-full-3``), except where an earlier run is
+named.
 
 Clocks
 ------
@@ -65,25 +66,25 @@ the earliest and the latest register of the group.
      - TT
      - FF
    * - ``clk`` to the top's 6,489 registers, mean
-     - 318.2
-     - 241.1
-     - 200.7
+     - 317.0
+     - 236.1
+     - 193.4
    * - ``clk`` to the top's registers, range
-     - 301.9 to 333.5
-     - 228.9 to 254.6
-     - 190.6 to 214.1
+     - 280.0 to 330.3
+     - 211.6 to 246.5
+     - 174.6 to 203.6
    * - ``s_axi_aclk`` to the top's 90 ``axi_clk`` registers, mean
-     - 316.3
-     - 242.7
-     - 201.9
+     - 319.9
+     - 245.4
+     - 204.1
    * - ``s_axi_aclk`` to the ``axi_clk`` registers, range
-     - 312.9 to 322.1
-     - 239.9 to 247.1
-     - 199.3 to 205.4
+     - 315.6 to 323.7
+     - 242.0 to 248.3
+     - 201.1 to 206.6
    * - ``clk`` to the four slice clock pins
-     - 156.6 to 158.7
-     - 117.6 to 119.9
-     - 98.0 to 100.2
+     - 156.6 to 158.4
+     - 119.8 to 121.8
+     - 101.4 to 103.3
    * - Slice clock pin to the slice's 5,481 registers, mean
      - 159.3
      - 121.6
@@ -93,24 +94,27 @@ the earliest and the latest register of the group.
      - 111.9 to 137.3
      - 93.4 to 117.3
    * - ``clk`` to the slices' registers, mean
-     - 316.9
-     - 240.3
-     - 201.0
+     - 316.7
+     - 242.3
+     - 204.3
 
 The top's rows and the slice clock pins were measured by ``make
-clock-latency`` (run ``clock-latency-1``, ``scripts/clock_latency.tcl``) in OpenSTA (``CORNER`` slow, typical and fast)
+clock-latency`` (run ``clock-latency-3`` on ``layout-cluster-17``, ``scripts/clock_latency.tcl``) in OpenSTA (``CORNER`` slow, typical and fast)
 on the routed top's netlist and parasitics, with the slices by their timing
 views of the same corner, the functional constraints and propagated clocks.
 The constraints' ``BUFx4_ASAP7_75t_R`` drives the clock ports too. The routed
 layouts have one extraction, which serves all three corners.
 The slice's rows behind its pin are the abstract stage's register latencies
 without derates, as written beside the views of ``layout-slice-10``, and the
-last row adds their mean to the mean of the four pins. At every corner the
-top's ``clk`` registers, its ``axi_clk`` registers and the slices' registers
-take the clock within 2.5 ps of one another on average. The sign-off's own
-clock measure in ``signoff-cluster-full-2`` gives means of 324.4, 246.3 and
-205.3 ps for ``clk`` and 315.6, 242.3 and 201.6 ps for ``axi_clk`` at SS, TT
-and FF. The 6 ps between its ``clk`` figure and the one above was not traced.
+last row adds their mean to the mean of the four pins. At SS, where the
+flow balances them, the top's ``clk`` registers, its ``axi_clk`` registers and
+the slices' registers take the clock within 3.2 ps of one another on average.
+At TT and FF the top's ``clk`` registers come earlier, by 6.2 and 10.9 ps,
+because the delay stages that balance them scale with the corner otherwise
+than the trunk and the slice's own tree (``runs/views-2.rst``). The sign-off's
+own clock measure in ``signoff-cluster-full-3`` gives means of 319.6, 238.2 and
+195.5 ps for ``clk`` and 318.7, 244.6 and 203.6 ps for ``axi_clk`` at SS, TT
+and FF, within 2.6 ps of the figures above.
 
 Resets
 ------
@@ -261,11 +265,11 @@ same budgets at its 10 ns period.
 
 A neighbour whose registers take the clock earlier or later than the cluster's
 port registers gains or loses that difference from its budget. In
-``signoff-cluster-full-2`` the 1,714 ``clk`` port registers lie within 10.3,
-11.3 and 12.2 ps of their mean at SS, TT and FF, and the 89 ``axi_clk`` port
-registers within 5.7, 4.2 and 3.3 ps. In flat timing (``flat-timing-7``) the
-port paths meet setup by 0.025 ns and hold by 0.027 ns at SS, and setup by
-0.237 ns and hold by 0.002 ns at FF.
+``signoff-cluster-full-3`` the 1,714 ``clk`` port registers lie within 37.5,
+24.3 and 18.3 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps),
+and the 89 ``axi_clk`` port registers within 4.4, 3.5 and 3.1 ps. In flat
+timing (``flat-timing-9``) the port paths meet setup by 0.045 ns and hold by
+0.032 ns at SS, and setup by 0.249 ns and hold by 0.007 ns at FF.
 
 Every signal port of the slice has a budget of 0.45 ns on inputs and outputs,
 minimum 0, counted from the slice's mean register arrival. ``clk_enable`` has
@@ -311,7 +315,7 @@ slice s, and bits 41 to 32 are the top's own chains.
 The chains hold 28,503 flops, 5,481 in each slice and 6,579 in the top, so
 686 shift clocks load the longest. The lengths and inversions are those that
 ``scripts/scan_trace.py`` traces on the routed netlists, and the same as the
-flow's stitching reports. The scan shift simulation ``scan-shift-2`` shifted
+flow's stitching reports. The scan shift simulation ``scan-shift-3`` shifted
 every chain of both levels on these netlists, with both resets held inactive,
 and measured the same lengths and inversions. The constraints time the
 functional mode and shift. Capture, with ``scan_en`` at 0 and ``test_mode`` at
@@ -392,15 +396,15 @@ drop).
    * - Top, with the slices' current
      - 1.8%
      - 1.29% on ``VDD``, 1.24% on ``VSS``
-     - ``release-cluster-1``
+     - ``make-signoff-4``
    * - Slice
      - 0.6%
      - 0.28% on ``VDD``, 0.24% on ``VSS``
-     - ``release-slice-1``
+     - ``make-signoff-4``
    * - Both, at 1.25 times the full-load power
      - 3%
      - 1.95% on ``VDD``, 1.85% on ``VSS``
-     - ``summary-figures-1``
+     - ``summary-figures-2``
 
 The top's worst points lie where its M7 straps join the supply pins of the
 westmost slice.
@@ -467,15 +471,11 @@ Software keeps to these rules.
 Known limitations
 -----------------
 
-- The slice's timing views are pessimistic on eight inputs
-  (``quad_data[16:13]``, ``quad_data[27:25]`` and ``quad_valid``), by up to
-  26.3 ps of setup at SS and 12.3 ps at FF, and by up to 8.6 ps of hold at
-  ``quad_valid``, against the slice's own timing in the sign-off's timer. The
-  layout tool that writes them reads two state-dependent arcs of the kit's
-  AO332 and AO33 gates differently (``runs/views-1.rst``). The top's own view
-  therefore reads setup into the slices up to 25.7 ps worse than flat timing
-  (``flat-timing-7``). The error is on the safe side only, and flat timing
-  closes with every path.
+- At FF the top's registers take the clock 10.9 ps ahead of the slices'
+  registers on average (``clock-latency-3``); the flow balances the two at SS.
+  The top's own view therefore reads port paths at FF up to 7.2 ps more
+  optimistically than flat timing (``flat-timing-9``), within the comparison's
+  8 ps, and flat timing closes with every path.
 - The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``.
   They have a typical timing view only, so they carry a 10% derate at every
   corner, and their power figures (1.2 mW for each register file and 2.4 mW for

@@ -1095,7 +1095,8 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of commit ``e8eda31`` (``layout-slice-10``, ``layout-cluster-15``). A
+of commit ``8e7962f`` (``layout-slice-10``, whose layout that commit keeps, and
+``layout-cluster-17``). A
 combinational cell counts to the unit of the registers its output reaches
 first; "ports" are cells that reach only output ports.
 
@@ -1109,58 +1110,61 @@ first; "ports" are cells that reach only output ports.
      - Added
    * - Backing store (``u_backing``)
      - 4,935
-     - 7,102
-     - 2,167
+     - 6,938
+     - 2,003
    * - Register file (``u_regfile``)
      - 4,129
-     - 4,642
-     - 513
+     - 4,738
+     - 609
    * - Output registers (``u_outputs``)
      - 2,955
-     - 3,931
-     - 976
+     - 3,926
+     - 971
    * - Crossbar (``u_crossbar``)
      - 2,576
-     - 3,746
-     - 1,170
+     - 3,673
+     - 1,097
    * - Delivery logic under the four slices
      - 1,092
      - 2,642
      - 1,550
    * - Bank busy flags (``u_bank_busy``)
      - 713
-     - 795
-     - 82
+     - 787
+     - 74
    * - Port logic
      - 692
-     - 1,835
-     - 1,143
+     - 1,704
+     - 1,012
    * - Completion router (``u_cpl_router``)
      - 640
-     - 1,089
-     - 449
+     - 1,108
+     - 468
    * - L2 port (``u_l2``)
      - 568
-     - 770
-     - 202
+     - 769
+     - 201
    * - AXI4-Lite slave, input registers, gate controller, flush, resets
      - 580
-     - 1,035
-     - 455
+     - 1,020
+     - 440
    * - Top, standard cells
      - 18,880
-     - 27,587
-     - 8,707
+     - 27,305
+     - 8,425
 
-Of the 8,707 cells that placement adds to the top, 332 are hold buffers, 172
+Of the 8,425 cells that placement adds to the top, 322 are hold buffers, 141
 clock tree and delay cells, 1,441 port buffers, one scan lockup latch and
-6,813 repair buffers. Of these, the slew repair on the global routes put 3,685
-on 3,504 nets, 3,470 of which run into or over the slices, where the router's
-repair keeps edges sharper than the cells' limits because of switching
-neighbours; no limit of the specification asks for that margin. The slice adds
+6,912 repair buffers: 4,194 slew repair buffers, 2,090 timing repair buffers,
+499 remapped gates and 6 for long wires. In the earlier top
+(``layout-cluster-15``, 27,587 cells) the slew repair on the global routes put
+3,685 buffers on 3,504 nets, 3,470 of which run into or over the slices, where
+the router's repair keeps edges sharper than the cells' limits because of
+switching neighbours; no limit of the specification asks for that margin. That
+split was not measured again on ``layout-cluster-17``. The slice adds
 2,433 to its 22,054 synthesized cells: 210 hold buffers, 118 clock cells, 529
 port buffers and 1,976 repair buffers. The placed cluster is therefore
-4 x 24,487 + 27,587 = 125,535 cells. ``PENDING_ENTRIES`` stays at 16, its value
+4 x 24,487 + 27,305 = 125,253 cells. ``PENDING_ENTRIES`` stays at 16, its value
 nearest the plan, since each further entry adds about 600 cells to every slice.
 
 Figures measured on the design (timing, area, cell counts, Vt mix, IR drop and

@@ -3,17 +3,17 @@ Quadrille-HIZ hand-off summary
 
 Quadrille-HIZ is handed over as the routed top ``hiz_cluster`` with four
 copies of the hardened slice ``hiz_slice``, in ASAP7 at 900 MHz. The figures
-below come from the routed layouts of commit ``1080ea0`` (slice GDS
-``5778a522``, top GDS ``548eeeaf``) and name their runs, whose records are
-in ``runs/``. The limits are those of *Quadrille-HIZ specification*, section
+below come from the routed layouts of commit ``5d76208`` (slice GDS
+``5778a522``, top GDS ``45d41685``), which ``make-signoff-4`` built and signed
+off, and name their runs, whose records are in ``runs/``. The limits are those of *Quadrille-HIZ specification*, section
 Targets and budgets.
 
 Static IR drop
 --------------
 
 Worst static drop per rail at the full-load workload's power, from the whole
-sign-off runs ``release-slice-1`` and ``release-cluster-1`` (``make summary-figures``,
-run ``summary-figures-1``). The two levels' drops add on the path from bump to
+sign-off runs of ``make-signoff-4`` (``make summary-figures``, run
+``summary-figures-2``). The two levels' drops add on the path from bump to
 cell rail.
 
 ==========================  ==========  ==========  =========
@@ -21,8 +21,8 @@ Level                       ``VDD``     ``VSS``     Share
 ==========================  ==========  ==========  =========
 Slice                       0.275%      0.241%      0.6%
 Top                         1.286%      1.241%      1.8%
-Sum                         1.561%      1.482%      2.4%
-Sum at 1.25 x full load     1.951%      1.853%      3%
+Sum                         1.560%      1.482%      2.4%
+Sum at 1.25 x full load     1.950%      1.853%      3%
 ==========================  ==========  ==========  =========
 
 The top's drop is taken with the slices' own full-load power (36.97 mW each
@@ -37,7 +37,7 @@ Power
 
 Power at the typical corner (TT, 0.7 V, 25 C) from the testbench's activity on
 both routed netlists with their parasitics (``make power-ratios``, run
-``power-ratios-4``). Full load is four quads per clock, every one a hit with a
+``power-ratios-5``). Full load is four quads per clock, every one a hit with a
 metadata write. Macro power is **an estimate**: the enable count of each of
 the 24 register files and memories in the window, times the specification's
 figure at one access every clock (1.2 mW for a 128x64 register file, 2.4 mW for
@@ -46,8 +46,8 @@ a 256x128 memory).
 =============  ===========  ==================  ==========
 Load           Cells (mW)   Macros (mW, est.)   Total (mW)
 =============  ===========  ==================  ==========
-Full load      32.887       28.800              61.687
-Quarter load   10.918       7.200               18.118
+Full load      32.698       28.800              61.498
+Quarter load   10.752       7.200               17.952
 Idle           0.643        0.000               0.643
 =============  ===========  ==================  ==========
 
@@ -55,8 +55,8 @@ Idle           0.643        0.000               0.643
 Ratio                                       Limit      Measured
 ==========================================  =========  ==================
 Idle standard-cell power / full load        15%        2.0%
-Quarter load / full load, total (est.)      40%        29.4%
-Quarter load / full load, standard cells    40%        33.2%
+Quarter load / full load, total (est.)      40%        29.2%
+Quarter load / full load, standard cells    40%        32.9%
 Idle clocks with a macro enabled            none       0 of 1,500 clocks
 ==========================================  =========  ==================
 
@@ -64,15 +64,15 @@ Vt mix
 ------
 
 Placed cells of the routed netlists without fill, decap and tap cells
-(``make summary-figures``, run ``summary-figures-1``). The cluster is four
+(``make summary-figures``, run ``summary-figures-2``). The cluster is four
 slices and the top.
 
 ===========  ========  ========  ========  ========  =========
 Level        RVT       LVT       SLVT      Cells     SLVT
 ===========  ========  ========  ========  ========  =========
 Slice        20,566    3,052     869       24,487    3.5%
-Top          21,871    3,248     2,468     27,587    8.9%
-Cluster      104,135   15,456    5,944     125,535   4.7%
+Top          22,735    3,088     1,482     27,305    5.4%
+Cluster      104,999   15,296    4,958     125,253   4.0%
 ===========  ========  ========  ========  ========  =========
 
 The limit is SLVT on at most 28% of cells.

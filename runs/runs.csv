@@ -108,3 +108,11 @@ clock-latency-3,8e7962f,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
 flat-timing-9,8e7962f,hiz_cluster,flat timing with ports,0.036,0.000,0.005,,,,
 signoff-slice-full-5,8e7962f,hiz_slice,sign-off,0.000,0.000,0.004,0,0,4045.1,24487
 signoff-cluster-full-3,8e7962f,hiz_cluster,sign-off recorded,0.000,0.000,0.006,0,0,4343.7,27305
+make-signoff-4,5d76208,hiz_slice,make signoff,0.000,0.000,0.004,0,0,4045.1,24487
+make-signoff-4,5d76208,hiz_cluster,make signoff,0.000,0.000,0.006,0,0,4343.7,27305
+scan-shift-3,5d76208,both,scan shift,,,,,,,
+flat-timing-10,5d76208,hiz_cluster,flat timing with ports,0.036,0.000,0.005,,,,
+power-ratios-5,5d76208,hiz_cluster,power ratios with macro enables,,,,,,,
+handoff-2,5d76208,both,hand-off views and model check,,,,,,,
+summary-figures-2,5d76208,both,IR per rail and Vt mix,,,,,,,
+clock-latency-4,5d76208,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
