@@ -69,3 +69,30 @@ The check times are the sign-off's own, which count from the check's start
 (bench and coverage share one build). The mutant results are those of
 ``ci-idle-1``: the same survivors at both levels (slice 1, 13, 92, 100, 105;
 top 14, 90, 99, 102). CI's aim of 20 minutes is met, with no step left out.
+
+Run ``ci-idle-3``
+-----------------
+
+The same command on a clean clone of ``b480a5c``, the commit with the new top
+(``runs/make-signoff-4.rst``), with no other work on the machine (load 0.87 at
+the start):
+
+.. code-block:: text
+
+   ci: synth-slice passed after 11 s
+   ci: place-slice passed after 15 s
+   ci: check-place-slice passed after 1 s
+   ci: equiv-slice passed after 29 s
+   ci: synth-cluster passed after 6 s
+   ci: ci-early passed after 291 s
+   ci: check-floorplan passed after 1 s
+   ci: ci-function-cluster passed after 546 s
+   ci: ci-function-slice passed after 352 s
+   ci: 9 passed, 0 failed
+   ci: 706 s, load 4.53 6.50 5.22
+
+Each step of more than a second took 11% to 107% longer than in
+``ci-idle-2``, with the same bench; the commits differ in the abstract stage
+and the top's clock tree stage, which CI does not run, and in records. The
+machine was replaced between the two runs; the cause was not looked into
+further. The aim of 20 minutes is met.

@@ -116,3 +116,4 @@ power-ratios-5,5d76208,hiz_cluster,power ratios with macro enables,,,,,,,
 handoff-2,5d76208,both,hand-off views and model check,,,,,,,
 summary-figures-2,5d76208,both,IR per rail and Vt mix,,,,,,,
 clock-latency-4,5d76208,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
+ci-idle-3,b480a5c,both,CI on an idle machine,,,,,,,
