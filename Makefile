@@ -65,6 +65,7 @@ help:
 	@echo 'model-check          the slice timing views in build/handoff against the routed slice at each corner'
 	@echo 'summary-figures      IR drop per rail and level, and the Vt mix, from the routed levels and their sign-off runs'
 	@echo 'clock-latency        clock insertion delays of the routed top at SS, TT and FF'
+	@echo 'repair-census        repair cells of both routed levels by the net that they buffer'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
 
 tool-versions:
@@ -407,3 +408,25 @@ clock-latency:
 	    $(STA) -exit scripts/clock_latency.tcl > $(CLOCK_LATENCY)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  cat $(CLOCK_LATENCY)/$$corner.rpt 2> /dev/null; \
 	done; test -z "$$failed" || { echo "clock latency failed at:$$failed"; exit 1; }
+
+# repair cells of each routed level by the net that they buffer, with the slew that
+# the net's sinks would see without them
+.PHONY: repair-census
+REPAIR_CENSUS := $(BUILD)/repair_census
+
+repair-census:
+	@failed=; for level in hiz_slice hiz_cluster; do \
+	  mkdir -p $(REPAIR_CENSUS)/$$level; \
+	  FLOW_DIR=flow DESIGN=$$level BUILD_DIR=$(REPAIR_CENSUS)/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+	    DEF_FILE=$(BUILD)/$$level/final.def SDC_FILE=$(BUILD)/$$level/final.sdc SPEF_FILE=$(BUILD)/$$level/final.spef \
+	    CENSUS_FILE=$(REPAIR_CENSUS)/$$level/trees.csv ESTIMATE_FILE=$(REPAIR_CENSUS)/$$level/estimate.csv \
+	    $(OPENROAD) -exit scripts/repair_census.tcl > $(REPAIR_CENSUS)/$$level/census.log 2>&1 \
+	  && python3 scripts/repair_table.py --trees $(REPAIR_CENSUS)/$$level/trees.csv \
+	    --estimate $(REPAIR_CENSUS)/$$level/estimate.csv --def $(BUILD)/$$level/final.def \
+	    --netlist $(BUILD)/$$level/final.v --lef $(SLICE_LEF) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --csv $(REPAIR_CENSUS)/$$level/table.csv \
+	    > $(REPAIR_CENSUS)/$$level/table.txt \
+	  || failed="$$failed $$level"; \
+	  echo "== $$level"; cat $(REPAIR_CENSUS)/$$level/table.txt 2> /dev/null; \
+	done; test -z "$$failed" || { echo "repair census failed at:$$failed"; exit 1; }
