@@ -15,3 +15,9 @@ proc hold_repair_options {} {
 proc view_timing_options {} {
   set_joint_inputs 0
 }
+
+# the layout tool's repair also sharpens the edges of nets into and over the slices
+# against switching neighbours, which no limit asks for (runs/repair-census-1.rst)
+proc repair_settings {} {
+  set_signoff_parts -noise_cures 0
+}
