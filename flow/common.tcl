@@ -281,6 +281,9 @@ proc setup_timing {sdc} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
   set_dont_use $::DONT_USE_CELLS
+  if {[info commands repair_settings] ne ""} {
+    repair_settings
+  }
 }
 
 # behind the tree, port budgets count from the registers' mean clock arrival

@@ -64,6 +64,10 @@ set MAX_ROUTING_LAYER M7
 set PLACE_DENSITY 0.6
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# the timing-driven placement's own buffering happens on rough places, before the
+# cells are spread; repair waits for the final placement
+set PLACE_KEEP_RESIZE_BELOW_OVERFLOW 0
+
 # scan
 set SCAN_ENABLE_PORT scan_en
 set CASE_PORTS {scan_en test_mode}

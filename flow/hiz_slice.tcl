@@ -44,6 +44,13 @@ set MAX_ROUTING_LAYER M6
 set PLACE_DENSITY 0.64
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# the timing-driven placement's own buffering happens on rough places, before the
+# cells are spread; repair waits for the final placement
+set PLACE_KEEP_RESIZE_BELOW_OVERFLOW 0
+
+# outputs drive the top's long wires, which the slice's constraints do not see
+set OUTPUT_PORT_BUFFER BUFx12f_ASAP7_75t_SL
+
 # scan
 set SCAN_ENABLE_PORT scan_en
 set CASE_PORTS {scan_en test_mode}

@@ -13,10 +13,23 @@ set report [open $build_dir/pins.rpt w]
 constrain_pins $report
 close $report
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
-global_placement -timing_driven -density $PLACE_DENSITY
+set options {}
+if {[info exists PLACE_KEEP_RESIZE_BELOW_OVERFLOW]} {
+  lappend options -keep_resize_below_overflow $PLACE_KEEP_RESIZE_BELOW_OVERFLOW
+}
+global_placement -timing_driven -density $PLACE_DENSITY {*}$options
 
 # a buffer at each port that switches, then slew and load repair, legal sites
-buffer_ports
+if {[info exists OUTPUT_PORT_BUFFER]} {
+  buffer_ports -inputs
+
+  # a partition's outputs drive the top's long wires, which its own constraints do not
+  # see, so their buffers are sized for the top and kept
+  buffer_ports -outputs -buffer_cell $OUTPUT_PORT_BUFFER
+  set_dont_touch [get_cells -filter "ref_name == $OUTPUT_PORT_BUFFER" output*]
+} else {
+  buffer_ports
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
