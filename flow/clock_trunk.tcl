@@ -191,21 +191,33 @@ proc instance_name {inst} {
   return $name
 }
 
-# Delay stages until the latency that the script measure gives reaches the latency that
-# the script target gives, within the tolerance; each stage puts a buffer ahead of every
-# branch. The last stage then takes whichever trim cell brings the latency nearest the
-# target, or is taken out again. The target is measured again after every change: a
-# stage takes its branch's load off the net that it shares with the target's path (the
-# root gate drives the trunk too), which speeds that path up.
+# latency less target at each balanced corner; measure and target are commands that
+# take the corner as their last argument
+proc balance_errors {measure target} {
+  return [lmap corner $::CLOCK_BALANCE_CORNERS {
+    expr {[{*}$measure $corner] - [{*}$target $corner]}
+  }]
+}
+
+proc worst_error {errors} {
+  return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+}
+
+# Delay stages until the latency that measure gives reaches the target at every balanced
+# corner, within the tolerance; each stage puts a buffer ahead of every branch. The last
+# stage then takes whichever cell leaves the smallest error at the worse corner, or is
+# taken out again. The corners are balanced together because the trunk's wires scale
+# less from SS to FF than cells do. Both are measured again after every change: a stage
+# takes its branch's load off the net that it shares with the target's path (the root
+# gate drives the trunk too), which speeds that path up.
 proc delay_to_target {branches prefix measure target} {
   set stages 0
-  set latency [eval $measure]
-  set goal [eval $target]
-  set before [expr {$latency - $goal}]
+  set errors [balance_errors $measure $target]
+  set before $errors
   set last {}
-  while {$latency < $goal - $::CLOCK_BALANCE_TOLERANCE} {
+  while {[tcl::mathfunc::max {*}$errors] < -$::CLOCK_BALANCE_TOLERANCE} {
     if {$stages >= $::CLOCK_DELAY_LIMIT} {
-      error "$prefix stays [format %.1f [expr {$target - $latency}]] ps early after $stages delay stages"
+      error "$prefix stays early by [join [lmap error $errors {format %.1f [expr {-$error}]}] { and }] ps after $stages delay stages"
     }
     set last {}
     set index 0
@@ -217,20 +229,19 @@ proc delay_to_target {branches prefix measure target} {
     }
     incr stages
     estimate_parasitics -placement
-    set before [expr {$latency - $goal}]
-    set latency [eval $measure]
-    set goal [eval $target]
+    set before $errors
+    set errors [balance_errors $measure $target]
   }
   if {$stages == 0} {
-    return [list 0 $latency $goal]
+    return [list 0 $errors]
   }
-  set best [list [expr {abs($latency - $goal)}] $::CLOCK_DELAY_BUFFER]
+  set best [list [worst_error $errors] $::CLOCK_DELAY_BUFFER]
   foreach cell $::CLOCK_TRIM_BUFFERS {
     foreach name $last {
       replace_cell [get_cells $name] $cell
     }
     estimate_parasitics -placement
-    set error [expr {abs([eval $measure] - [eval $target])}]
+    set error [worst_error [balance_errors $measure $target]]
     if {$error < [lindex $best 0]} {
       set best [list $error $cell]
     }
@@ -238,12 +249,87 @@ proc delay_to_target {branches prefix measure target} {
   foreach name $last {
     replace_cell [get_cells $name] [lindex $best 1]
   }
-  if {abs($before) < [lindex $best 0]} {
+  if {[worst_error $before] < [lindex $best 0]} {
     remove_stage $last
     incr stages -1
   }
   estimate_parasitics -placement
-  return [list $stages [eval $measure] [eval $target]]
+  return [list $stages [balance_errors $measure $target]]
+}
+
+# the delay stages of one clock whose outputs drive no other stage of it
+proc last_stages {prefix} {
+  set stages [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} continue
+    set inst
+  }]
+  set last {}
+  foreach inst $stages {
+    set output [[$inst findITerm Y] getNet]
+    set ends 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst && [string match ${prefix}_* [[$iterm getInst] getName]]} {
+        set ends 0
+      }
+    }
+    if {$ends} {
+      lappend last [$inst getName]
+    }
+  }
+  return $last
+}
+
+# On the extracted wires of a routed layout: stages after the last until no balanced corner
+# is early by more than the tolerance, then the last stage's cell that leaves the smallest
+# error at the worse corner. Returns the names of the cells added or changed.
+proc retrim_stages {prefix measure target report} {
+  set last [last_stages $prefix]
+  if {[llength $last] == 0} {
+    return {}
+  }
+  set changed {}
+  set errors [balance_errors $measure $target]
+  set start $errors
+  set added 0
+  while {[tcl::mathfunc::max {*}$errors] < -$::CLOCK_BALANCE_TOLERANCE} {
+    if {$added >= $::CLOCK_DELAY_LIMIT} {
+      error "$prefix stays early by [join [lmap error $errors {format %.1f [expr {-$error}]}] { and }] ps after $added stages more"
+    }
+    set next {}
+    foreach name $last {
+      set output [[[ord::get_db_block] findInst $name] findITerm Y]
+      set loads [get_pins -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"]
+      set new_name ${prefix}_routed_${added}_[llength $next]
+      lappend next [instance_name [insert_buffer -buffer_cell $::CLOCK_DELAY_BUFFER -load_pins $loads \
+        -buffer_name $new_name -net_name $new_name]]
+    }
+    set last $next
+    lappend changed {*}$next
+    incr added
+    set errors [balance_errors $measure $target]
+  }
+  set kept [get_property [get_cells [lindex $last 0]] ref_name]
+  set best [list [worst_error $errors] $kept]
+  foreach cell [concat $::CLOCK_DELAY_BUFFER $::CLOCK_TRIM_BUFFERS] {
+    foreach name $last {
+      replace_cell [get_cells $name] $cell
+    }
+    set error [worst_error [balance_errors $measure $target]]
+    if {$error < [lindex $best 0] - 0.5} {
+      set best [list $error $cell]
+    }
+  }
+  foreach name $last {
+    replace_cell [get_cells $name] [lindex $best 1]
+  }
+  if {[lindex $best 1] ne $kept} {
+    lappend changed {*}$last
+  }
+  set errors [balance_errors $measure $target]
+  puts $report [format "%s: %d stages added, last stage %s, off by %s ps at %s (%s ps before)" $prefix $added \
+    [lindex $best 1] [join [lmap error $errors {format %+.1f $error}] " and "] [join $::CLOCK_BALANCE_CORNERS " and "] \
+    [join [lmap error $start {format %+.1f $error}] " and "]]
+  return [lsort -unique $changed]
 }
 
 # registers of one clock that meet registers of another, by their clock pins

@@ -155,10 +155,9 @@ if {[info exists SLICE_PATTERN]} {
   set branches [register_branches [lindex $trunk_cells 0]]
   set start [mean_clock_arrival clk slow]
   set first_target [slice_latency $pins slow]
-  lassign [delay_to_target $branches clkdelay_clk {mean_clock_arrival clk slow} [list slice_latency $pins slow]] \
-    stages latency target
-  puts $report [format "clk: %d delay stages on %d branches, register latency %.1f ps to %.1f ps against %.1f ps (%.1f ps before the stages)" \
-    $stages [llength $branches] $start $latency $target $first_target]
+  lassign [delay_to_target $branches clkdelay_clk {mean_clock_arrival clk} [list slice_latency $pins]] stages errors
+  puts $report [format "clk: %d delay stages on %d branches, register latency %.1f ps at SS before the stages against %.1f ps; after them off by %s ps at %s" \
+    $stages [llength $branches] $start $first_target [join [lmap error $errors {format %+.1f $error}] " and "] [join $CLOCK_BALANCE_CORNERS " and "]]
   detailed_placement
   estimate_parasitics -placement
   report_slice_pins $report $pins "with the stages"
@@ -171,7 +170,7 @@ if {[info exists SLICE_PATTERN]} {
 }
 
 # A clock timed as synchronous with the first gets a chain of buffers at its root until
-# its registers that meet the first clock's registers take the clock with them at SS.
+# its registers that meet the first clock's registers take the clock with them at SS and FF.
 set reference [lindex $BALANCED_CLOCKS 0]
 foreach clock [lrange $BALANCED_CLOCKS 1 end] {
   set port [lindex [get_property [get_clocks $clock] sources] 0]
@@ -183,11 +182,12 @@ foreach clock [lrange $BALANCED_CLOCKS 1 end] {
   }
   set start [mean [lmap pin $own {pin_latency $pin slow}]]
   set loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
-  set measure [list apply {{pins} {mean [lmap pin $pins {pin_latency $pin slow}]}} $own]
-  set reference_measure [list apply {{pins} {mean [lmap pin $pins {pin_latency $pin slow}]}} $other]
-  lassign [delay_to_target [list $loads] clkdelay_$clock $measure $reference_measure] stages latency target
-  puts $report [format "%s: %d delay stages, %d registers meeting %s from %.1f ps to %.1f ps, against %.1f ps of %d %s registers" \
-    $clock $stages [llength $own] $reference $start $latency $target [llength $other] $reference]
+  set measure [list apply {{pins corner} {mean [lmap pin $pins {pin_latency $pin $corner}]}} $own]
+  set reference_measure [list apply {{pins corner} {mean [lmap pin $pins {pin_latency $pin $corner}]}} $other]
+  lassign [delay_to_target [list $loads] clkdelay_$clock $measure $reference_measure] stages errors
+  puts $report [format "%s: %d delay stages, %d registers meeting %s from %.1f ps at SS, then off by %s ps at %s against %d %s registers" \
+    $clock $stages [llength $own] $reference $start [join [lmap error $errors {format %+.1f $error}] " and "] \
+    [join $CLOCK_BALANCE_CORNERS " and "] [llength $other] $reference]
   foreach corner {slow fast} {
     puts $report [format "%s: %s meeting registers %.1f ps, %s meeting registers %.1f ps" $corner \
       $clock [mean [lmap pin $own {pin_latency $pin $corner}]] $reference [mean [lmap pin $other {pin_latency $pin $corner}]]]

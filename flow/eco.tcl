@@ -23,8 +23,28 @@ proc missed {} {
 extract_for_timing eco_before
 report_stage eco_before
 
-# extraction drops the router's patches, so a routed database that meets timing goes on as it was read
-if {![missed]} {
+# the top's delay stages again on the extracted wires, which the placement estimates of the
+# clock tree stage missed by up to 10 ps
+set retrimmed {}
+if {[info exists SLICE_PATTERN]} {
+  source $flow_dir/clock_trunk.tcl
+  set report [open $build_dir/eco_balance.rpt w]
+  set pins [lmap inst [slice_instances] {get_full_name [get_pins [$inst getName]/$SLICE_CLOCK_PIN]}]
+  lappend retrimmed {*}[retrim_stages clkdelay_clk {mean_clock_arrival clk} [list slice_latency $pins] $report]
+  set reference [lindex $BALANCED_CLOCKS 0]
+  foreach clock [lrange $BALANCED_CLOCKS 1 end] {
+    set own [meeting_registers $clock $reference]
+    set other [meeting_registers $reference $clock]
+    set measure [list apply {{pins corner} {mean [lmap pin $pins {pin_latency $pin $corner}]}} $own]
+    set reference_measure [list apply {{pins corner} {mean [lmap pin $pins {pin_latency $pin $corner}]}} $other]
+    lappend retrimmed {*}[retrim_stages clkdelay_$clock $measure $reference_measure $report]
+  }
+  close $report
+}
+
+# extraction drops the router's patches, so a routed database that meets timing and keeps
+# its clock goes on as it was read
+if {![missed] && [llength $retrimmed] == 0} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
   file mtime $build_dir/7_eco.odb [clock seconds]
   file copy -force $build_dir/eco_before.rpt $build_dir/eco.rpt
@@ -33,7 +53,7 @@ if {![missed]} {
 
 # repair on the extracted wires, then the touched nets routed again; a small hold margin,
 # so that only the ends that miss get buffers
-for {set round 1} {$round <= $ECO_ROUNDS && [missed]} {incr round} {
+for {set round 1} {$round <= $ECO_ROUNDS && ([missed] || ($round == 1 && [llength $retrimmed]))} {incr round} {
   global_route -start_incremental
   repair_hold $ECO_HOLD_MARGIN
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
