@@ -59,10 +59,12 @@ help:
 	@echo 'power-ratios         idle and quarter-load power against full load on the routed netlists'
 	@echo 'flat-timing          flat timing of both levels at SS and FF'
 	@echo 'handoff              views of both levels into build/handoff from the routed databases build/hiz_slice/8_final.odb'
-	@echo '                     and build/hiz_cluster/8_final.odb: GDS, LEF, netlist, SDC of each mode, one SPEF a level'
+	@echo '                     and build/hiz_cluster/8_final.odb: GDS, LEF, netlist, standalone SDC of each mode, one SPEF a level'
 	@echo '                     (the platform has one set of extraction rules, used at every corner), and the slice'
-	@echo '                     timing views at SS, TT and FF; then model-check'
+	@echo '                     timing views at SS, TT and FF; then model-check and sdc-check'
 	@echo 'model-check          the slice timing views in build/handoff against the routed slice at each corner'
+	@echo 'sdc-check            the hand-off SDC of each level and mode against the project constraints, worst slack'
+	@echo '                     at SS, TT and FF within SDC_TOLERANCE_PS'
 	@echo 'summary-figures      IR drop per rail and level, and the Vt mix, from the routed levels and their sign-off runs'
 	@echo 'clock-latency        clock insertion delays of the routed top at SS, TT and FF'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
@@ -296,7 +298,7 @@ power-ratios: $(POWER_DIR)/obj/hiz_cluster_tb
 # checksum files list must match this checkout, so that the commit holds the
 # sources that they were built from. The inputs are hashed rather than named as
 # prerequisites, so that this target never starts a layout.
-.PHONY: handoff model-check
+.PHONY: handoff model-check sdc-check
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := hiz_slice hiz_cluster
 HANDOFF_MODES := func shift
@@ -311,9 +313,14 @@ HANDOFF_LAYOUT_SUMS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(l
   $(SLICE_VIEWS)/views.sum
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(level)/,8_final.odb final.gds final.v final.spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) \
-  $(SLICE_LEF) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) $(HANDOFF_LAYOUT_SUMS) flow/handoff.tcl tools/tools.mk
+  $(SLICE_LEF) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) $(HANDOFF_LAYOUT_SUMS) flow/handoff.tcl tools/tools.mk \
+  scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+
+# timer sessions side by side, in the hand-off's constraints and their check
+HANDOFF_JOBS ?= 4
 
 handoff: $(HANDOFF)/SHA256SUMS model-check
+	@$(MAKE) --no-print-directory sdc-check HANDOFF_COMMIT=$(HANDOFF_COMMIT)
 	@ls -l $(HANDOFF)
 
 $(BUILD)/handoff.sum: FORCE
@@ -329,7 +336,7 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.sum
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/handoff.sum $(HANDOFF)/sources.sha256
 
-# each level's layout, netlist, parasitics and constraints
+# each level's layout, netlist and parasitics
 	@for level in $(HANDOFF_LEVELS); do \
 	  name=$(HANDOFF)/$$level.$(HANDOFF_COMMIT); \
 	  cp $(BUILD)/$$level/final.gds $$name.gds; \
@@ -338,10 +345,6 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.sum
 	  { head -n 1 $(BUILD)/$$level/final.spef; \
 	    echo "// $$level parasitics, commit $(HANDOFF_COMMIT), from $(BUILD)/$$level/final.spef, at the platform's one extraction corner, for SS, TT and FF"; \
 	    tail -n +2 $(BUILD)/$$level/final.spef; } > $$name.spef; \
-	  for mode in $(HANDOFF_MODES); do \
-	    { echo "# $$level constraints, mode $$mode, commit $(HANDOFF_COMMIT), from constraints/$$level.$$mode.sdc"; \
-	      cat constraints/$$level.$$mode.sdc; } > $(HANDOFF)/$$level.$$mode.$(HANDOFF_COMMIT).sdc; \
-	  done; \
 	done
 
 # the slice's timing views and abstract
@@ -352,6 +355,13 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.sum
 	done
 	@{ echo "# hiz_slice abstract, commit $(HANDOFF_COMMIT), from $(SLICE_LEF)"; cat $(SLICE_LEF); } \
 	  > $(HANDOFF)/hiz_slice.$(HANDOFF_COMMIT).lef
+
+# constraints of each level and mode that stand alone, the port budgets
+# resolved on the hand-off's netlist and parasitics at each corner
+	python3 scripts/handoff_sdc.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) --platform $(PLATFORM_DIR) \
+	  $(addprefix --level ,$(HANDOFF_LEVELS)) $(addprefix --mode ,$(HANDOFF_MODES)) --work $(BUILD)/handoff_sdc \
+	  --sta '$(STA)' --jobs $(HANDOFF_JOBS) > $(BUILD)/handoff_sdc.log 2>&1 || { tail -20 $(BUILD)/handoff_sdc.log; exit 1; }
+	@grep '^handoff sdc' $(BUILD)/handoff_sdc.log
 
 # the top's abstract, then the pins, supplies and obstructions of both
 	DB=$(BUILD)/hiz_cluster/8_final.odb LEF=$(HANDOFF)/hiz_cluster.new.lef \
@@ -384,6 +394,20 @@ model-check: $(HANDOFF)/SHA256SUMS
 	for job in $$jobs; do wait $${job%:*} || failed="$$failed $${job#*:}"; done; \
 	for pair in $(HANDOFF_CORNERS); do sed -n '/^model check at\|^Error/,$$p' $(MODEL_CHECK)/$${pair%:*}.log; done; \
 	test -z "$$failed" || { echo "model check failed at:$$failed"; exit 1; }
+
+# the hand-off's SDC of each level and mode in a fresh timer against the
+# project's constraints on the same netlist and parasitics, each corner alone;
+# SDC_CHECK_DIR names another folder of hand-off files, of the same commit
+SDC_TOLERANCE_PS ?= 1
+SDC_CHECK_DIR ?= $(HANDOFF)
+SDC_CHECK_LEVELS ?= $(HANDOFF_LEVELS)
+SDC_CHECK_MODES ?= $(HANDOFF_MODES)
+SDC_CHECK := $(BUILD)/sdc_check
+
+sdc-check: $(HANDOFF)/SHA256SUMS
+	python3 scripts/sdc_check.py --handoff $(SDC_CHECK_DIR) --commit $(HANDOFF_COMMIT) --platform $(PLATFORM_DIR) \
+	  $(addprefix --level ,$(SDC_CHECK_LEVELS)) $(addprefix --mode ,$(SDC_CHECK_MODES)) --out $(SDC_CHECK) \
+	  --sta '$(STA)' --jobs $(HANDOFF_JOBS) --tolerance-ps $(SDC_TOLERANCE_PS)
 
 # IR drop per rail and level and the Vt mix, from the routed netlists and the
 # whole sign-off reports; the cluster counts four slices and the top
