@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import re
 import subprocess
@@ -14,6 +15,7 @@ from handoff_sdc import COMMANDS, CORNERS, QUERIES, HandoffError, commands, quer
 # plain SDC of the hand-off: what the generator writes, and nothing that runs code or reads a file
 PLAIN = COMMANDS | {"set_units"}
 SLACK = re.compile(r"slack (ss|tt|ff) (setup|hold) (-?\d+\.\d+) (\S+)$")
+PORT = re.compile(r"port (ss|tt|ff) (\S+) (\S+) (\S+)$")
 
 
 def plain_sdc(path, level, mode, commit):
@@ -40,7 +42,7 @@ def plain_sdc(path, level, mode, commit):
 
 
 def read(arguments, level, mode, tag, reading):
-    """One reading in a fresh timer; returns {kind: (slack, end)}."""
+    """One reading in a fresh timer; returns {kind: (slack, end)} and {port: (setup, hold)}."""
     handoff = os.path.abspath(arguments.handoff)
     name = f"{level}.{mode}.{tag}.{reading}"
     log_path = os.path.join(os.path.abspath(arguments.out), name + ".log")
@@ -67,10 +69,17 @@ def read(arguments, level, mode, tag, reading):
     with open(log_path) as log:
         lines = log.read().split("\n")
     found = {}
+    ports = {}
     for line in lines:
         match = SLACK.match(line)
         if match and match.group(1) == tag:
             found[match.group(2)] = (float(match.group(3)), match.group(4))
+        match = PORT.match(line)
+        if match and match.group(1) == tag:
+            try:
+                ports[match.group(2)] = (float(match.group(3)), float(match.group(4)))
+            except ValueError:
+                raise HandoffError(f"{name}: port slack not understood: {line}")
     errors = [line for line in lines if line.startswith("Error")]
     if result.returncode != 0 or errors:
         raise HandoffError(f"{name}: the timer ended with exit {result.returncode}: "
@@ -78,7 +87,9 @@ def read(arguments, level, mode, tag, reading):
     for kind in ("setup", "hold"):
         if kind not in found:
             raise HandoffError(f"{name}: no worst {kind} slack in {log_path}")
-    return found
+    if not ports:
+        raise HandoffError(f"{name}: no port slack in {log_path}")
+    return found, ports
 
 
 def main():
@@ -135,11 +146,12 @@ def main():
     lines = [f"{'level':<12} {'mode':<6} {'corner':<6} {'setup flow':>11} {'hand-off':>9} {'diff':>6}"
              f" {'hold flow':>10} {'hand-off':>9} {'diff':>6}  worst setup end, worst hold end (flow)"]
     table = []
+    port_lines = [f"{'level':<12} {'mode':<6} {'corner':<6} {'ports':>5} {'largest':>8}  at"]
     for level in arguments.level:
         for mode in arguments.mode:
             for _, tag in CORNERS:
-                flow = results.get((level, mode, tag, "flow"), {})
-                handoff = results.get((level, mode, tag, "handoff"), {})
+                flow, flow_ports = results.get((level, mode, tag, "flow"), ({}, {}))
+                handoff, handoff_ports = results.get((level, mode, tag, "handoff"), ({}, {}))
                 if len(flow) != 2 or len(handoff) != 2:
                     lines.append(f"{level:<12} {mode:<6} {tag:<6} no figures")
                     failures.append(f"{level} {mode} {tag}: no figures from both readings")
@@ -158,6 +170,32 @@ def main():
                 text += f"  {flow['setup'][1]}, {flow['hold'][1]}"
                 lines.append(text)
                 table.append(row)
+
+                # the worst slack through every port, so that a budget off the worst path counts too
+                if set(flow_ports) != set(handoff_ports):
+                    failures.append(f"{level} {mode} {tag}: the readings time other ports")
+                    continue
+                largest = (0.0, "", "")
+                over = []
+                for port in sorted(flow_ports):
+                    for kind, one, other in zip(("setup", "hold"), flow_ports[port], handoff_ports[port]):
+                        if math.isinf(one) or math.isinf(other):
+                            difference = 0.0 if one == other else math.inf
+                        else:
+                            difference = other - one
+                        if abs(difference) > abs(largest[0]):
+                            largest = (difference, port, kind)
+                        if abs(difference) > arguments.tolerance_ps:
+                            over.append(f"{port} {kind} {difference:+.2f}")
+                row["ports"] = {"count": len(flow_ports), "largest_ps": largest[0], "largest_at": largest[1:],
+                                "over": over}
+                port_lines.append(f"{level:<12} {mode:<6} {tag:<6} {len(flow_ports):>5} {largest[0]:>+8.2f}  "
+                                  f"{largest[1]} {largest[2]}".rstrip() + f"  {len(over)} over")
+                if over:
+                    failures.append(f"{level} {mode} {tag}: {len(over)} port slacks differ by more than "
+                                    f"{arguments.tolerance_ps:g} ps, the most {largest[0]:+.2f} ps at "
+                                    f"{largest[1]} {largest[2]}")
+    lines += ["", "worst slack through each port, hand-off less flow"] + port_lines
     lines.append(f"slack in ps, tolerance {arguments.tolerance_ps:g} ps")
     with open(os.path.join(arguments.out, "report.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")

@@ -74,3 +74,9 @@ foreach kind {setup hold} delay {max min} {
   }
   puts [format "slack %s %s %.4f %s" $corner $kind $slack $end]
 }
+
+# worst slack through each port
+foreach port [concat [all_inputs] [all_outputs]] {
+  puts [format "port %s %s %s %s" $corner [get_full_name $port] \
+    [get_property $port slack_max] [get_property $port slack_min]]
+}
