@@ -117,3 +117,4 @@ handoff-2,5d76208,both,hand-off views and model check,,,,,,,
 summary-figures-2,5d76208,both,IR per rail and Vt mix,,,,,,,
 clock-latency-4,5d76208,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
 ci-idle-3,b480a5c,both,CI on an idle machine,,,,,,,
+handoff-sdc-1,d5de82c,both,standalone hand-off SDC and its check,,,,,,,
