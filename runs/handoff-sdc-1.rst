@@ -126,3 +126,25 @@ Not checked
 - A session with all three corners resolves one register by itself, but it
   read the slice's shift mode 0.69 ps apart from a session of FF alone, and it
   is not the sign-off's reading, so it was not used.
+
+One SDC a corner (``handoff-sdc-2``)
+------------------------------------
+
+The failing case has no answer with one SDC a mode, since the two registers
+that the constraints resolve for ``axi_clk`` lie apart at every corner.
+``scripts/handoff_sdc.py`` now writes one SDC for each level, mode and corner,
+each with the register resolved at its corner, and ``sdc_check.py`` reads the
+one of its corner. Run ``handoff-sdc-2`` wrote the top's functional SDCs again
+from the hand-off files of ``handoff-sdc-1`` and checked them:
+
+.. code-block:: text
+
+   level        mode   corner  setup flow  hand-off   diff  hold flow  hand-off   diff
+   hiz_cluster  func   ss          41.65     41.65   0.00      18.74     18.74   0.00
+   hiz_cluster  func   tt         190.95    190.95   0.00      13.51     13.51   0.00
+   hiz_cluster  func   ff         256.06    256.06   0.00       6.99      6.99   0.00
+   hiz_cluster  func   ss/tt/ff  1,530 ports, largest difference +0.00 ps, 0 over
+   SDC CHECK PASS
+
+The other levels and modes were not run again in this form; ``make handoff``
+on the release layouts runs all of them.

@@ -299,7 +299,8 @@ def render(level, mode, commit, constraints, corners):
         words = tuple(references[clock]["pin"] if word is None else word for word in words)
         groups.setdefault((command, words, target), []).extend(names)
 
-    lines = [f"# {level} constraints, mode {mode}, commit {commit}, written by scripts/handoff_sdc.py "
+    tags = " ".join(tag.upper() for tag, _ in corners)
+    lines = [f"# {level} constraints, mode {mode}, corner {tags}, commit {commit}, written by scripts/handoff_sdc.py "
              f"from {constraints} on the routed layout",
              "set_units -time ps -capacitance fF"]
     for title, members in SECTIONS:
@@ -310,8 +311,7 @@ def render(level, mode, commit, constraints, corners):
                     lines.append(f"# {clock} reaches no register on its rising edge in this mode, so its budgets "
                                  f"count from the clock's edge")
                 else:
-                    lines.append(f"# {clock} counts from the register nearest the mean clock arrival, within "
-                                 f"{choice['gap_ps']:.2f} ps at SS, TT and FF")
+                    lines.append(f"# {clock} counts from the register nearest its mean clock arrival at {tags}")
         section = [(key, names) for key, names in groups.items() if key[0] in members]
         for (command, words, target), names in sorted(section, key=lambda item: members.index(item[0][0])):
             parts = []
@@ -363,25 +363,26 @@ def main():
     for level in arguments.level:
         for mode in arguments.mode:
             constraints = os.path.join(arguments.constraints, f"{level}.{mode}.sdc")
-            try:
-                text, references = render(level, mode, arguments.commit, constraints,
-                                          [(tag, results[level, mode, tag]) for _, tag in CORNERS])
-            except HandoffError as error:
-                print(f"handoff sdc: {error}")
-                return 1
-            path = os.path.join(arguments.handoff, f"{level}.{mode}.{arguments.commit}.sdc")
-            with open(path + ".new", "w") as out:
-                out.write(text)
-            os.replace(path + ".new", path)
-            summary[f"{level}.{mode}"] = references
-            for clock, choice in references.items():
-                if choice["pin"] is None:
-                    print(f"handoff sdc {level} {mode} {clock}: no reference register at any corner, "
-                          f"budgets from the clock edge")
-                    continue
-                resolved = ", ".join(f"{tag} {pin}" for tag, pin in choice["resolved"].items())
-                print(f"handoff sdc {level} {mode} {clock}: {choice['pin']}, within {choice['gap_ps']:.2f} ps "
-                      f"at every corner of the register resolved there ({resolved})")
+            # one SDC a corner, since the register nearest the mean clock arrival differs from corner
+            # to corner, and no single register came within 1 ps of all three for axi_clk
+            for _, tag in CORNERS:
+                try:
+                    text, references = render(level, mode, arguments.commit, constraints,
+                                              [(tag, results[level, mode, tag])])
+                except HandoffError as error:
+                    print(f"handoff sdc: {error}")
+                    return 1
+                path = os.path.join(arguments.handoff, f"{level}.{mode}.{tag}.{arguments.commit}.sdc")
+                with open(path + ".new", "w") as out:
+                    out.write(text)
+                os.replace(path + ".new", path)
+                summary[f"{level}.{mode}.{tag}"] = references
+                for clock, choice in references.items():
+                    if choice["pin"] is None:
+                        print(f"handoff sdc {level} {mode} {tag} {clock}: no reference register, "
+                              f"budgets from the clock edge")
+                        continue
+                    print(f"handoff sdc {level} {mode} {tag} {clock}: {choice['pin']}")
     with open(os.path.join(arguments.work, "references.json"), "w") as out:
         json.dump(summary, out, indent=1, sort_keys=True)
     return 0

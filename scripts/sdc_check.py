@@ -54,7 +54,7 @@ def read(arguments, level, mode, tag, reading):
         directory = os.getcwd()
     else:
         # the hand-off reading runs in the hand-off's folder, on its own files
-        files["SDC"] = f"{level}.{mode}.{arguments.commit}.sdc"
+        files["SDC"] = f"{level}.{mode}.{tag}.{arguments.commit}.sdc"
         directory = handoff
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, LEVEL=level, CORNER=tag,
                        READING=reading, **files)
@@ -112,7 +112,7 @@ def main():
     # files, and the hand-off SDC as plain SDC
     for level in arguments.level:
         names = [f"{level}.{arguments.commit}.v", f"{level}.{arguments.commit}.spef"]
-        names += [f"{level}.{mode}.{arguments.commit}.sdc" for mode in arguments.mode]
+        names += [f"{level}.{mode}.{tag}.{arguments.commit}.sdc" for mode in arguments.mode for _, tag in CORNERS]
         if level != "hiz_slice":
             names += [f"hiz_slice.{tag}.{arguments.commit}.lib" for _, tag in CORNERS]
         for name in names:
@@ -122,9 +122,10 @@ def main():
             path = os.path.join(arguments.constraints, f"{level}.{mode}.sdc")
             if not os.path.isfile(path):
                 failures.append(f"missing {path}")
-            path = os.path.join(arguments.handoff, f"{level}.{mode}.{arguments.commit}.sdc")
-            if os.path.isfile(path):
-                failures += [f"{path}: {problem}" for problem in plain_sdc(path, level, mode, arguments.commit)]
+            for _, tag in CORNERS:
+                path = os.path.join(arguments.handoff, f"{level}.{mode}.{tag}.{arguments.commit}.sdc")
+                if os.path.isfile(path):
+                    failures += [f"{path}: {problem}" for problem in plain_sdc(path, level, mode, arguments.commit)]
     if failures:
         for failure in failures:
             print(f"SDC CHECK FAIL: {failure}")
