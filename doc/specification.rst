@@ -829,16 +829,25 @@ drives both. Its arms are matched by construction, and its nets run on M6 and
 M7 with double width and spacing. The tree builder then builds the top's
 register trees under the root gate and on the ungated clock, and delay stages
 at the head of each branch bring the top's registers to the latency of the
-slices' registers at SS, which is the trunk's latency to the slice pins plus
-the slices' mean register latency behind their pins. That latency comes from
-the slice's views: the latest clock path in each view must equal the routed
-slice's latest register, and the view's earliest path is moved from the
-register files, which are clocked early on purpose, to the earliest register.
-``axi_clk`` keeps its pin on the west edge beside the AXI4-Lite port. Its
-registers that meet ``clk`` registers are delayed by a chain at the root until
-they take the clock with the ``clk`` registers they meet. The latencies at SS
-and FF are reported by the clock-tree stage (``cts_balance.rpt``) and recorded
-in runs/.
+slices' registers, which is the trunk's latency to the slice pins plus the
+slices' mean register latency behind their pins. The stages balance SS and FF
+together: a stage is added while both corners are early by more than 5 ps, and
+the last stage takes the cell that leaves the smallest error at the worse
+corner. The stages are lightly loaded BUFx24 cells, the trunk's own kind,
+whose delay keeps 0.68 of its SS value at FF against 0.65 for a BUFx4; the
+trunk with its wires keeps 0.71, so a balance at SS alone left the top's
+registers 10.9 ps early at FF. The slice's latency comes from its views: the
+latest clock path in each view must equal the routed slice's latest register,
+and the view's earliest path is moved from the register files, which are
+clocked early on purpose, to the earliest register. ``axi_clk`` keeps its pin
+on the west edge beside the AXI4-Lite port. Its registers that meet ``clk``
+registers are delayed by a chain at the root until they take the clock with
+the ``clk`` registers they meet, at SS and FF alike. The clock-tree stage
+balances on placement estimates, which missed the routed latencies by up to
+10 ps, so the ECO stage measures both corners again on the extracted wires
+and adds or trims the last stage of each chain (``eco_balance.rpt``). The
+latencies are reported by the clock-tree stage (``cts_balance.rpt``) and
+recorded in runs/.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1095,10 +1104,11 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of commit ``8e7962f`` (``layout-slice-10``, whose layout that commit keeps, and
-``layout-cluster-17``). A
+of commit ``25c264a`` (slice GDS ``b9259c32``, top GDS ``db4782a1``). A
 combinational cell counts to the unit of the registers its output reaches
-first; "ports" are cells that reach only output ports.
+first; "ports" are cells that reach only output ports. The top's synthesis
+reads the slice's slow view, so its count follows the slice's layout (18,880
+cells on the slice of release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -1109,63 +1119,71 @@ first; "ports" are cells that reach only output ports.
      - Placed
      - Added
    * - Backing store (``u_backing``)
-     - 4,935
-     - 6,938
-     - 2,003
+     - 4,896
+     - 5,840
+     - 944
    * - Register file (``u_regfile``)
-     - 4,129
-     - 4,738
-     - 609
+     - 4,120
+     - 4,325
+     - 205
    * - Output registers (``u_outputs``)
-     - 2,955
-     - 3,926
-     - 971
+     - 2,952
+     - 3,311
+     - 359
    * - Crossbar (``u_crossbar``)
-     - 2,576
-     - 3,673
-     - 1,097
+     - 2,573
+     - 3,169
+     - 596
    * - Delivery logic under the four slices
      - 1,092
-     - 2,642
-     - 1,550
+     - 1,938
+     - 846
    * - Bank busy flags (``u_bank_busy``)
-     - 713
-     - 787
-     - 74
+     - 701
+     - 734
+     - 33
    * - Port logic
-     - 692
-     - 1,704
-     - 1,012
+     - 684
+     - 1,495
+     - 811
    * - Completion router (``u_cpl_router``)
-     - 640
-     - 1,108
-     - 468
+     - 641
+     - 788
+     - 147
    * - L2 port (``u_l2``)
-     - 568
-     - 769
-     - 201
+     - 567
+     - 745
+     - 178
    * - AXI4-Lite slave, input registers, gate controller, flush, resets
-     - 580
-     - 1,020
-     - 440
+     - 591
+     - 854
+     - 263
    * - Top, standard cells
-     - 18,880
-     - 27,305
-     - 8,425
+     - 18,817
+     - 23,199
+     - 4,382
 
-Of the 8,425 cells that placement adds to the top, 322 are hold buffers, 141
-clock tree and delay cells, 1,441 port buffers, one scan lockup latch and
-6,912 repair buffers: 4,194 slew repair buffers, 2,090 timing repair buffers,
-499 remapped gates and 6 for long wires. In the earlier top
-(``layout-cluster-15``, 27,587 cells) the slew repair on the global routes put
-3,685 buffers on 3,504 nets, 3,470 of which run into or over the slices, where
-the router's repair keeps edges sharper than the cells' limits because of
-switching neighbours; no limit of the specification asks for that margin. That
-split was not measured again on ``layout-cluster-17``. The slice adds
-2,433 to its 22,054 synthesized cells: 210 hold buffers, 118 clock cells, 529
-port buffers and 1,976 repair buffers. The placed cluster is therefore
-4 x 24,487 + 27,305 = 125,253 cells. ``PENDING_ENTRIES`` stays at 16, its value
-nearest the plan, since each further entry adds about 600 cells to every slice.
+Of the 4,382 cells that placement adds to the top, 278 are hold buffers, 156
+clock tree and delay cells, 1,478 port buffers, one scan
+lockup latch and 2,390 repair buffers (1,275 slew repair and 1,115 timing
+repair cells) with 68 remapped gates. Three settings of the layout keep the
+repair to what the limits need (``runs/repair-census-1.rst``,
+``runs/area-1.rst``). The router's repair of nets among the slices and the
+memories, which sharpens their edges against switching neighbours beyond any
+limit, is off; on the top of ``make-signoff-4`` it had put in 3,590 of
+4,194 slew repair cells. Placement keeps no buffers of its own, which it put
+in before its cells were spread (3,044 at the top, 1,652 in the slice). The
+slice's 221 output buffers are ``BUFx12f`` and kept, since they drive the
+top's long wires rather than the 10 fF of the slice's constraints. Slew repair
+keeps 10% of the kit's limit of 320 ps in hand on global routes (repair to
+288 ps), because slews grow from global to detailed routes; the sign-off's
+slew check goes by the limit itself. 757 of the top's slew repair cells serve
+nets that would exceed the limit without them, and 145 that margin. The slice
+adds 1,930 to its 22,054 synthesized cells: 165 hold buffers, 153 clock cells,
+529 port buffers and 1,180 repair cells. The placed cluster is therefore
+4 x 23,984 + 23,199 = 119,135 cells. ``PENDING_ENTRIES`` stays at 16, its
+value nearest the plan, since each further entry adds about 600 cells to every
+slice.
 
 Figures measured on the design (timing, area, cell counts, Vt mix, IR drop and
 power) are recorded in runs/. The macro power figures are 1.2 mW for each 128x64

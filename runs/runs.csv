@@ -119,3 +119,9 @@ clock-latency-4,5d76208,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
 ci-idle-3,b480a5c,both,CI on an idle machine,,,,,,,
 repair-census-1,5d76208,hiz_cluster,repair cells by net,,,,,,,27305
 handoff-sdc-1,d5de82c,both,standalone hand-off SDC and its check,,,,,,,
+handoff-sdc-2,d5de82c,hiz_cluster,hand-off SDC one a corner,,,,,,,
+rel10-build-1,916ce46,both,release 1.0 rebuilt from its commit,,,,,,,
+repair-census-2,25c264a,both,repair cells by net,,,,,,,23199
+clock-latency-5,25c264a,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
+record-slice-1,25c264a,hiz_slice,whole sign-off with --record,0.052,,0.004,0,0,4075.4,23984
+record-cluster-1,25c264a,hiz_cluster,whole sign-off with --record,0.071,,0.001,0,0,4022.4,23199
