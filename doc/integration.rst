@@ -6,11 +6,10 @@ ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
 carries no signals. It contains four placed copies of the hardened partition
 ``hiz_slice``. Ports, formats and the register map are given in
 *Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
-The figures below are taken from the routed layouts of commit ``5d76208``,
-which are identical to ``layout-cluster-17`` (top) and ``layout-slice-10``
-(slice, the same as in release 1.0), and from the sign-off runs on them
-(``make-signoff-4``, ``signoff-cluster-full-3``), except where an earlier run is
-named.
+The figures below are taken from the routed layouts of release 1.1 (commit
+``05113a2``, slice GDS ``b9259c32``, top GDS ``db4782a1``) and from the sign-off
+runs on them (``record-slice-1``, ``record-cluster-1`` and ``make-signoff-5``),
+except where an earlier run is named.
 
 Clocks
 ------
@@ -66,55 +65,55 @@ the earliest and the latest register of the group.
      - TT
      - FF
    * - ``clk`` to the top's 6,489 registers, mean
-     - 317.0
-     - 236.1
-     - 193.4
+     - 321.4
+     - 250.6
+     - 214.3
    * - ``clk`` to the top's registers, range
-     - 280.0 to 330.3
-     - 211.6 to 246.5
-     - 174.6 to 203.6
+     - 295.5 to 336.8
+     - 228.1 to 263.8
+     - 191.6 to 226.5
    * - ``s_axi_aclk`` to the top's 90 ``axi_clk`` registers, mean
-     - 319.9
-     - 245.4
-     - 204.1
+     - 328.5
+     - 255.5
+     - 218.8
    * - ``s_axi_aclk`` to the ``axi_clk`` registers, range
-     - 315.6 to 323.7
-     - 242.0 to 248.3
-     - 201.1 to 206.6
+     - 326.3 to 330.5
+     - 253.3 to 257.4
+     - 216.3 to 221.1
    * - ``clk`` to the four slice clock pins
-     - 156.6 to 158.4
-     - 119.8 to 121.8
-     - 101.4 to 103.3
+     - 159.0 to 162.3
+     - 126.0 to 129.3
+     - 109.0 to 112.3
    * - Slice clock pin to the slice's 5,481 registers, mean
-     - 159.3
-     - 121.6
-     - 102.0
+     - 163.4
+     - 124.8
+     - 104.0
    * - Slice clock pin to the slice's registers, range
-     - 146.5 to 178.6
-     - 111.9 to 137.3
-     - 93.4 to 117.3
+     - 154.0 to 178.7
+     - 115.7 to 140.1
+     - 94.4 to 120.0
    * - ``clk`` to the slices' registers, mean
-     - 316.7
-     - 242.3
-     - 204.3
+     - 324.0
+     - 252.4
+     - 214.6
 
 The top's rows and the slice clock pins were measured by ``make
-clock-latency`` (run ``clock-latency-3`` on ``layout-cluster-17``, ``scripts/clock_latency.tcl``) in OpenSTA (``CORNER`` slow, typical and fast)
-on the routed top's netlist and parasitics, with the slices by their timing
-views of the same corner, the functional constraints and propagated clocks.
-The constraints' ``BUFx4_ASAP7_75t_R`` drives the clock ports too. The routed
-layouts have one extraction, which serves all three corners.
-The slice's rows behind its pin are the abstract stage's register latencies
-without derates, as written beside the views of ``layout-slice-10``, and the
-last row adds their mean to the mean of the four pins. At SS, where the
-flow balances them, the top's ``clk`` registers, its ``axi_clk`` registers and
-the slices' registers take the clock within 3.2 ps of one another on average.
-At TT and FF the top's ``clk`` registers come earlier, by 6.2 and 10.9 ps,
-because the delay stages that balance them scale with the corner otherwise
-than the trunk and the slice's own tree (``runs/views-2.rst``). The sign-off's
-own clock measure in ``signoff-cluster-full-3`` gives means of 319.6, 238.2 and
-195.5 ps for ``clk`` and 318.7, 244.6 and 203.6 ps for ``axi_clk`` at SS, TT
-and FF, within 2.6 ps of the figures above.
+clock-latency`` (run ``clock-latency-5``, ``scripts/clock_latency.tcl``) in
+OpenSTA (``CORNER`` slow, typical and fast) on the routed top's netlist and
+parasitics, with the slices by their timing views of the same corner, the
+functional constraints and propagated clocks. The constraints'
+``BUFx4_ASAP7_75t_R`` drives the clock ports too. The routed layouts have one
+extraction, which serves all three corners. The slice's rows behind its pin are
+the abstract stage's register latencies without derates, as written beside the
+views, and the last row adds their mean to the mean of the four pins. The flow
+balances the top's ``clk`` registers to the slices' registers at SS and FF
+together, and again on the extracted wires of the routed layout: on average
+they take the clock 2.6, 1.8 and 0.3 ps before the slices' registers at SS,
+TT and FF. The ``axi_clk`` registers are balanced to the ``clk`` registers that
+they meet and come 4.5, 3.1 and 4.2 ps after the slices' registers. The
+sign-off's own clock measure in ``record-cluster-1`` gives means of 324.1,
+253.4 and 217.2 ps for ``clk`` and 327.6, 254.9 and 218.5 ps for ``axi_clk`` at
+SS, TT and FF.
 
 Resets
 ------
@@ -265,18 +264,21 @@ same budgets at its 10 ns period.
 
 A neighbour whose registers take the clock earlier or later than the cluster's
 port registers gains or loses that difference from its budget. In
-``signoff-cluster-full-3`` the 1,714 ``clk`` port registers lie within 37.5,
-24.3 and 18.3 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps),
-and the 89 ``axi_clk`` port registers within 4.4, 3.5 and 3.1 ps. In flat
-timing (``flat-timing-9``) the port paths meet setup by 0.045 ns and hold by
-0.032 ns at SS, and setup by 0.249 ns and hold by 0.007 ns at FF.
+``record-cluster-1`` the 1,715 ``clk`` port registers lie within 23.6, 22.2
+and 22.5 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps), and
+the 89 ``axi_clk`` port registers within 2.3, 2.3 and 2.5 ps. In flat
+timing (``flat-timing-11``) the port paths meet setup by 0.202 ns and hold by
+0.001 ns at SS, and setup by 0.257 ns and hold by 0.001 ns at FF.
+The hand-off's constraints give each corner's reference register by name, one
+SDC for each mode and corner, since the register nearest the mean differs
+between corners.
 
 Every signal port of the slice has a budget of 0.45 ns on inputs and outputs,
 minimum 0, counted from the slice's mean register arrival. ``clk_enable`` has
 the same budget but is checked against the entry gate's own clock pin. The
 budget is derived in *Quadrille-HIZ specification*, section Targets and
-budgets. In ``signoff-slice-full-4`` the slice's 1,319 port registers lie
-within 16.5 ps of their mean at SS.
+budgets. In ``record-slice-1`` the slice's 1,319 port registers lie within
+9.2 ps of their mean at SS.
 
 Scan
 ----
@@ -315,7 +317,7 @@ slice s, and bits 41 to 32 are the top's own chains.
 The chains hold 28,503 flops, 5,481 in each slice and 6,579 in the top, so
 686 shift clocks load the longest. The lengths and inversions are those that
 ``scripts/scan_trace.py`` traces on the routed netlists, and the same as the
-flow's stitching reports. The scan shift simulation ``scan-shift-3`` shifted
+flow's stitching reports. The scan shift simulation ``scan-shift-4`` shifted
 every chain of both levels on these netlists, with both resets held inactive,
 and measured the same lengths and inversions. The constraints time the
 functional mode and shift. Capture, with ``scan_en`` at 0 and ``test_mode`` at
@@ -395,16 +397,16 @@ drop).
      - Run
    * - Top, with the slices' current
      - 1.8%
-     - 1.29% on ``VDD``, 1.24% on ``VSS``
-     - ``make-signoff-4``
+     - 1.30% on ``VDD``, 1.25% on ``VSS``
+     - ``record-cluster-1``
    * - Slice
      - 0.6%
-     - 0.28% on ``VDD``, 0.24% on ``VSS``
-     - ``make-signoff-4``
+     - 0.32% on ``VDD``, 0.29% on ``VSS``
+     - ``record-slice-1``
    * - Both, at 1.25 times the full-load power
      - 3%
-     - 1.95% on ``VDD``, 1.85% on ``VSS``
-     - ``summary-figures-2``
+     - 2.03% on ``VDD``, 1.93% on ``VSS``
+     - ``summary-figures-3``
 
 The top's worst points lie where its M7 straps join the supply pins of the
 westmost slice.
@@ -471,11 +473,11 @@ Software keeps to these rules.
 Known limitations
 -----------------
 
-- At FF the top's registers take the clock 10.9 ps ahead of the slices'
-  registers on average (``clock-latency-3``); the flow balances the two at SS.
-  The top's own view therefore reads port paths at FF up to 7.2 ps more
-  optimistically than flat timing (``flat-timing-9``), within the comparison's
-  8 ps, and flat timing closes with every path.
+- The completion inputs hold with the least slack at every corner
+  (``cpl_data`` to ``u_input.cpl_in_data``, +0.004, +0.002 and +0.001 ns at
+  SS, TT and FF in ``record-cluster-1``). A neighbour whose ``clk`` registers
+  take the clock later than the cluster's port registers must keep that
+  difference of hold on these ports.
 - The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``.
   They have a typical timing view only, so they carry a 10% derate at every
   corner, and their power figures (1.2 mW for each register file and 2.4 mW for

@@ -115,6 +115,39 @@ slew repair on long nets was done by the placement's own timing buffers,
 which the census counts as timing repair; the two kinds together fell from
 6,284 to 2,390.
 
+Before and after
+----------------
+
+Sign-off figures of ``make-signoff-4`` against release 1.1 (``record-slice-1``,
+``record-cluster-1``, equal in ``make-signoff-5``), and the standard-cell power
+of the cluster at full load at TT (``power-ratios-5``, ``power-ratios-6``):
+
+==================================  ========================  ========================
+Figure                              ``make-signoff-4``        Release 1.1
+==================================  ========================  ========================
+Top placed standard cells           27,305                    23,199
+Slice placed cells                  24,487                    23,984
+Cluster placed cells                125,253                   119,135
+Top setup SS / TT / FF (ns)         +0.042 / +0.185 / +0.252  +0.071 / +0.190 / +0.255
+Top hold SS / TT / FF (ns)          +0.018 / +0.013 / +0.006  +0.004 / +0.002 / +0.001
+Slice setup SS / TT / FF (ns)       +0.042 / +0.233 / +0.336  +0.052 / +0.238 / +0.337
+Slice hold SS / TT / FF (ns)        +0.018 / +0.013 / +0.004  +0.019 / +0.012 / +0.004
+Cluster cell power, full load (mW)  32.698                    33.949
+Top's share (mW)                    8.075                     8.091
+Each slice (mW)                     6.13 to 6.17              6.44 to 6.48
+SLVT share, slice / top             3.5% / 5.4%               7.2% / 6.5%
+==================================  ========================  ========================
+
+Two targets are missed. The top's hold at SS and TT fell by 13.6 and 10.7 ps,
+more than the 10 ps allowed; the worst ends are the completion inputs
+(``cpl_data`` to ``u_input.cpl_in_data``) at every corner, which the flow
+repairs at FF alone, to 10 ps in its own reading, 7.6 ps better than the
+sign-off's. The cluster's power rose by 1.25 mW, all in the slices: their
+output buffers are now ``BUFx12f`` and they hold twice the SLVT cells, whose
+leakage at full load rose from 0.025 to 0.054 mW a slice. The top's repair
+cells fell by 3,900 while its power stayed within 0.02 mW; the cause was not
+traced beyond the figures by level.
+
 Not done: the delivery logic and the output registers were not placed
 against the slice pins that they serve by a region or fence; the census still
 shows 174 repair cells on the nets from ``u_slice0`` to ``u_outputs`` and 186

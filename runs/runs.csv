@@ -125,3 +125,14 @@ repair-census-2,25c264a,both,repair cells by net,,,,,,,23199
 clock-latency-5,25c264a,hiz_cluster,clock insertion delay SS TT FF,,,,,,,
 record-slice-1,25c264a,hiz_slice,whole sign-off with --record,0.052,,0.004,0,0,4075.4,23984
 record-cluster-1,25c264a,hiz_cluster,whole sign-off with --record,0.071,,0.001,0,0,4022.4,23199
+clock-latency-6,916ce46,hiz_cluster,clock insertion delay SS TT FF of release 1.0,,,,,,,
+ci-5,05113a2,both,CI beside make-signoff-5,,,,,,,
+make-signoff-5,05113a2,both,make signoff from a clean checkout,0.071,,0.001,0,0,4022.4,23199
+scan-shift-4,05113a2,both,scan shift simulation,,,,,,,
+flat-timing-11,05113a2,both,flat timing SS and FF,0.043,,0.006,,,,
+power-ratios-6,05113a2,both,power ratios,,,,,,,
+handoff-3,05113a2,both,hand-off with model and SDC checks,,,,,,,
+release-slice-2,05113a2,hiz_slice,whole sign-off --release,0.052,,0.004,0,0,4075.4,23984
+release-cluster-3,05113a2,hiz_cluster,whole sign-off --release,0.071,,0.001,0,0,4022.4,23199
+summary-figures-3,05113a2,both,IR per rail and Vt mix,,,,,,,
+ci-idle-4,05113a2,both,CI on an idle machine,,,,,,,
