@@ -72,8 +72,8 @@ Trial   Top flow (and slice, where it changed)        Cells   Slew rep.  Timing 
 before  ``make-signoff-4``                            27,305  4,194      2,090     322    +0.036
 A       edge sharpening off                           24,474  262        3,155     471    +0.068
 B       A, clock balanced at SS and FF                24,415  193        3,185     448    +0.078
-C       B, long nets on M6 and M7                     stopped in detailed routing
-D       B, long nets on M4 to M7                      24,572 before hold repair
+C       B, long nets on M6 and M7; route stopped      -
+D       B, long nets on M4 to M7; before hold         24,572
 E       B, no buffers kept from placement             23,961  1,292      1,498     568    +0.074
 F       E in the slice too, ECO re-balance            24,197  1,187      1,522     460    +0.011
 F2      F, placement keeps its late pass (0.18)       24,727                       479    +0.051
