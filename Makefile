@@ -68,6 +68,7 @@ help:
 	@echo 'summary-figures      IR drop per rail and level, and the Vt mix, from the routed levels and their sign-off runs'
 	@echo 'clock-latency        clock insertion delays of the routed top at SS, TT and FF'
 	@echo 'repair-census        repair cells of both routed levels by the net that they buffer'
+	@echo 'slice-port-loads     the routed top's load on each slice output, for the slice's output buffers'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
 
 tool-versions:
@@ -454,3 +455,17 @@ repair-census:
 	  || failed="$$failed $$level"; \
 	  echo "== $$level"; cat $(REPAIR_CENSUS)/$$level/table.txt 2> /dev/null; \
 	done; test -z "$$failed" || { echo "repair census failed at:$$failed"; exit 1; }
+
+# the routed top's largest load on each slice output, over the four slices; the slice's
+# placement sizes its output buffers on it. Not a prerequisite of the layouts, which it
+# is taken from: run it on a routed top and commit the file.
+.PHONY: slice-port-loads
+slice-port-loads:
+	@mkdir -p $(BUILD)/port_loads
+	FLOW_DIR=flow DESIGN=hiz_cluster BUILD_DIR=$(BUILD)/port_loads PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+	  DEF_FILE=$(BUILD)/hiz_cluster/final.def SPEF_FILE=$(BUILD)/hiz_cluster/final.spef \
+	  LOADS_FILE=flow/hiz_slice.port_loads \
+	  LOADS_SOURCE="top GDS $$(sha256sum $(BUILD)/hiz_cluster/final.gds | cut -c1-8)" \
+	  $(PNR) -exit scripts/slice_port_loads.tcl > $(BUILD)/port_loads/port_loads.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/port_loads/port_loads.log; exit 1; }

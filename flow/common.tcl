@@ -70,13 +70,25 @@ proc read_timing {corner} {
   }
 }
 
-# setup at SS and hold at FF in one session
+# one scene a corner, each with its own mode, so that the constraints resolve their
+# reference registers at that corner alone, as sign-off reads it; in one mode for both,
+# the register nearest the mean at both corners read port hold up to 8 ps apart
 proc read_corners {} {
-  define_corners slow fast
   foreach corner {slow fast} {
-    foreach lib [corner_libs $corner] {
-      read_liberty -corner $corner $lib
-    }
+    read_timing $corner
+  }
+  set ::timing_modes {slow fast}
+}
+
+# runs a script once in every mode of the session, or once if there are none
+proc in_modes {script} {
+  if {![info exists ::timing_modes]} {
+    uplevel 1 $script
+    return
+  }
+  foreach mode $::timing_modes {
+    set_mode $mode
+    uplevel 1 $script
   }
 }
 
@@ -273,7 +285,18 @@ proc constrain_pins {report} {
 }
 
 proc setup_timing {sdc} {
-  read_sdc $sdc
+  if {[info exists ::timing_modes]} {
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    foreach corner $::timing_modes {
+      set_mode $corner
+      if {$corner ni $scenes} {
+        define_scene $corner -mode $corner -liberty [corner_libs $corner]
+      }
+      read_sdc -mode $corner $sdc
+    }
+  } else {
+    read_sdc $sdc
+  }
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::CLOCK_WIRE_LAYER
 
@@ -290,7 +313,24 @@ proc setup_timing {sdc} {
 proc setup_built_timing {sdc} {
   set ::clock_tree_built 1
   setup_timing $sdc
-  set_propagated_clock [all_clocks]
+  in_modes {set_propagated_clock [all_clocks]}
+}
+
+# vias at the kit's resistance (the platform's setRC.tcl), which the technology LEF
+# leaves out and extraction would take as none; sign-off extracts with them
+proc set_via_resistances {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set found 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
+      incr found
+    }
+  }
+  close $file
+  if {$found == 0} {
+    error "no via resistance in the platform's setRC.tcl"
+  }
 }
 
 # hold repair may use the kit's delay cells, which the *xp* pattern bars everywhere else

@@ -5,6 +5,7 @@ read_db $build_dir/6_route.odb
 setup_built_timing $::env(SDC_FILE)
 
 # timing on extracted wires
+set_via_resistances
 proc extract_for_timing {name} {
   extract_parasitics -ext_model_file $::RCX_RULES
   write_spef $::build_dir/$name.spef
@@ -48,6 +49,7 @@ if {![missed] && [llength $retrimmed] == 0} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
   file mtime $build_dir/7_eco.odb [clock seconds]
   file copy -force $build_dir/eco_before.rpt $build_dir/eco.rpt
+  file copy -force $build_dir/eco_before.spef $build_dir/eco.spef
   exit
 }
 
@@ -63,6 +65,7 @@ for {set round 1} {$round <= $ECO_ROUNDS && ([missed] || ($round == 1 && [llengt
   detailed_route -output_drc $build_dir/eco_drc.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
   extract_for_timing eco_$round
+  file copy -force $build_dir/eco_$round.spef $build_dir/eco.spef
   puts "eco round $round: setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
 }
 

@@ -71,7 +71,7 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/3_scan.sum
 
 $(BUILD)/%/4_place.sum: $(BUILD)/%/3_scan.odb FORCE
 	$(call checksums,$< $(FLOW_COMMON) flow/$*.tcl flow/place.tcl flow/scan_stitch.tcl \
-	  constraints/$*.func.sdc $(if $(filter hiz_cluster,$*),$(SLICE_LIB)),$(FLOW_SETTINGS))
+	  constraints/$*.func.sdc $(if $(filter hiz_cluster,$*),$(SLICE_LIB),flow/hiz_slice.port_loads),$(FLOW_SETTINGS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.sum
 	$(call run_stage,$*,place)

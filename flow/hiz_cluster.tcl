@@ -124,3 +124,8 @@ set ROUTING_ADJUSTMENT 0.25
 
 # fill
 set FILL_CELLS {DECAP* FILLER*}
+
+# leakage: SLVT cells with this much setup slack at SS become LVT after routing,
+# each kept if its paths keep the second figure (ps)
+set LEAKAGE_SWAP_SLACK 80
+set LEAKAGE_KEEP_SLACK 65

@@ -48,8 +48,12 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7*}
 # cells are spread; repair waits for the final placement
 set PLACE_KEEP_RESIZE_BELOW_OVERFLOW 0
 
-# outputs drive the top's long wires, which the slice's constraints do not see
-set OUTPUT_PORT_BUFFER BUFx12f_ASAP7_75t_SL
+# outputs drive the top's long wires, which the slice's constraints do not see: each
+# takes the smallest buffer whose edge at SS stays within 60 ps on the load that the
+# top's routed wire puts on its pin (hiz_slice.port_loads, the largest of the four slices)
+set OUTPUT_PORT_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set OUTPUT_PORT_SLEW 60
+set OUTPUT_PORT_LOADS $flow_dir/hiz_slice.port_loads
 
 # scan
 set SCAN_ENABLE_PORT scan_en
@@ -92,3 +96,8 @@ set ROUTING_ADJUSTMENT 0.25
 
 # fill
 set FILL_CELLS {DECAP* FILLER*}
+
+# leakage: SLVT cells with this much setup slack at SS become LVT after routing,
+# each kept if its paths keep the second figure (ps)
+set LEAKAGE_SWAP_SLACK 60
+set LEAKAGE_KEEP_SLACK 48

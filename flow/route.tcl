@@ -17,7 +17,7 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt
 # the constraints are read again after
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports $CASE_PORTS]
+in_modes {unset_case_analysis [get_ports $::CASE_PORTS]}
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 setup_built_timing $::env(SDC_FILE)
 estimate_parasitics -global_routing
