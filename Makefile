@@ -68,7 +68,7 @@ help:
 	@echo 'summary-figures      IR drop per rail and level, and the Vt mix, from the routed levels and their sign-off runs'
 	@echo 'clock-latency        clock insertion delays of the routed top at SS, TT and FF'
 	@echo 'repair-census        repair cells of both routed levels by the net that they buffer'
-	@echo 'slice-port-loads     the routed top's load on each slice output, for the slice's output buffers'
+	@echo 'slice-port-loads     the load of the routed top on each slice output, which sizes the slice output buffers'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
 
 tool-versions:

@@ -8,6 +8,61 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
 
+# long nets over the hardened blocks route at double spacing, so that fewer neighbours
+# run beside them for long; a net counts when its pins' box is that long and crosses a block
+if {[info exists CROSSTALK_NDR_LENGTH]} {
+  create_ndr -name spaced -spacing *2
+  set block [ord::get_db_block]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+      } else {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    if {[microns [expr {$x1 - $x0 + $y1 - $y0}]] < $CROSSTALK_NDR_LENGTH} {
+      continue
+    }
+    foreach outline $outlines {
+      if {$x0 < [$outline xMax] && $x1 > [$outline xMin] && $y0 < [$outline yMax] && $y1 > [$outline yMin]} {
+        assign_ndr -ndr spaced -net [$net getName]
+        incr spaced
+        break
+      }
+    }
+  }
+  puts "nets at double spacing: $spaced"
+}
+
 # global route; without -allow_congestion any overflow ends the stage
 file delete -force $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt
