@@ -21,3 +21,18 @@ proc view_timing_options {} {
 proc repair_settings {} {
   set_signoff_parts -noise_cures 0
 }
+
+# a reading of the routed wires as sign-off's tables would give it (share 1, early 1,
+# stacks 0, ports 0), with on = 1 also what switching neighbours do: late edges later,
+# early edges earlier, by each net's coupling capacitance in the parasitics that were
+# read and the timing windows of its neighbours; with on = 0 no crosstalk at all.
+# The crosstalk terms are named, so that a part set off elsewhere does not hide them.
+# Give it after the constraints; timing updates on the next report (runs/crosstalk-1.rst)
+proc coupling_reading {on} {
+  if {$on} {
+    set_signoff_aim -placed -coupling 2
+    set_signoff_parts -crosstalk_terms 1
+  } else {
+    set_signoff_aim -placed
+  }
+}
