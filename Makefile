@@ -68,6 +68,8 @@ help:
 	@echo 'summary-figures      IR drop per rail and level, and the Vt mix, from the routed levels and their sign-off runs'
 	@echo 'clock-latency        clock insertion delays of the routed top at SS, TT and FF'
 	@echo 'repair-census        repair cells of both routed levels by the net that they buffer'
+	@echo 'crosstalk            both routed levels at SS and FF read with and without switching neighbours;'
+	@echo '                     CROSSTALK_BUILD names another build folder (default $$(BUILD))'
 	@echo 'tool-versions        versions of synthesis, layout, simulation and equivalence tools'
 
 tool-versions:
@@ -454,3 +456,50 @@ repair-census:
 	  || failed="$$failed $$level"; \
 	  echo "== $$level"; cat $(REPAIR_CENSUS)/$$level/table.txt 2> /dev/null; \
 	done; test -z "$$failed" || { echo "repair census failed at:$$failed"; exit 1; }
+
+# crosstalk of each routed level: the routed wires read as sign-off's tables give them,
+# with and without what switching neighbours do, one session a level and corner (the
+# constraints' reference registers resolve by corner); then the nets and endpoints that
+# lose most, classed by unit, length and blocks. CROSSTALK_BUILD names the build folder
+# whose layouts are read, with the slice's views beside them; the results go to CROSSTALK,
+# by default $(BUILD)/crosstalk, never into the folder that is read.
+.PHONY: crosstalk
+CROSSTALK_BUILD ?= $(BUILD)
+CROSSTALK ?= $(BUILD)/crosstalk
+CROSSTALK_VIEWS ?= $(CROSSTALK_BUILD)/hiz_slice/views
+CROSSTALK_THRESHOLD_PS ?= 20
+CROSSTALK_TOP ?= 200
+CROSSTALK_RUNS := hiz_slice:slow hiz_slice:fast hiz_cluster:slow hiz_cluster:fast
+CROSSTALK_SECTIONS := readings classes 'nets that lose most' 'endpoints that lose most'
+
+crosstalk:
+	@rm -rf $(CROSSTALK); mkdir -p $(CROSSTALK)
+	@run() { \
+	  level=$${1%:*}; corner=$${1#*:}; out=$(CROSSTALK)/$$level.$$corner; \
+	  FLOW_DIR=flow DESIGN=$$level BUILD_DIR=$$out PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+	    SLICE_LEF=$(CROSSTALK_VIEWS)/hiz_slice.lef SLICE_LIB=$(CROSSTALK_VIEWS)/hiz_slice_slow.lib \
+	    SLICE_TYPICAL_LIB=$(CROSSTALK_VIEWS)/hiz_slice_typical.lib SLICE_FAST_LIB=$(CROSSTALK_VIEWS)/hiz_slice_fast.lib \
+	    CORNER=$$corner ODB_FILE=$(CROSSTALK_BUILD)/$$level/8_final.odb SDC_FILE=constraints/$$level.func.sdc \
+	    SPEF_FILE=$(CROSSTALK_BUILD)/$$level/final.spef OUT_DIR=$$out \
+	    $(PNR) -exit scripts/crosstalk.tcl > $$out.log 2>&1 \
+	  && python3 scripts/crosstalk_table.py --dir $$out --def $(CROSSTALK_BUILD)/$$level/final.def \
+	    --netlist $(CROSSTALK_BUILD)/$$level/final.v --lef $(CROSSTALK_VIEWS)/hiz_slice.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    --threshold $(CROSSTALK_THRESHOLD_PS) --top $(CROSSTALK_TOP) $$([ $$corner = fast ] && echo --hold) \
+	    > $$out.txt 2>> $$out.log; \
+	}; \
+	run hiz_slice:slow & run hiz_slice:fast & wait; \
+	run hiz_cluster:slow & run hiz_cluster:fast & wait; \
+	failed=; \
+	for pair in $(CROSSTALK_RUNS); do \
+	  name=$${pair%:*}.$${pair#*:}; \
+	  echo "== $$name"; \
+	  sed -n '/^reading/,/^plain again/p' $(CROSSTALK)/$$name/report.txt 2> /dev/null; \
+	  sed -n '/^class /,/^$$/p' $(CROSSTALK)/$$name.txt 2> /dev/null; \
+	  for section in $(CROSSTALK_SECTIONS); do \
+	    grep -q "^== $$section" $(CROSSTALK)/$$name.txt 2> /dev/null || { failed="$$failed $$name"; break; }; \
+	  done; \
+	  grep -h '^Error\|^\[ERROR\|^crosstalk table' $(CROSSTALK)/$$name.log; \
+	done; \
+	echo "tables: $(CROSSTALK)/*.txt, nets and endpoints: $(CROSSTALK)/*/"; \
+	test -z "$$failed" || { echo "crosstalk failed at:$$failed"; exit 1; }
