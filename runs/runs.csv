@@ -136,3 +136,5 @@ release-slice-2,05113a2,hiz_slice,whole sign-off --release,0.052,,0.004,0,0,4075
 release-cluster-3,05113a2,hiz_cluster,whole sign-off --release,0.071,,0.001,0,0,4022.4,23199
 summary-figures-3,05113a2,both,IR per rail and Vt mix,,,,,,,
 ci-idle-4,05113a2,both,CI on an idle machine,,,,,,,
+crosstalk-1,05113a2,hiz_cluster,crosstalk at SS and FF coupled (plain 0.076/-0.001),-0.131,-6.207,-0.037,,,,
+crosstalk-1,05113a2,hiz_slice,crosstalk at SS and FF coupled (plain 0.032/0.022),-0.087,-42.034,-0.033,,,,
