@@ -80,7 +80,8 @@ proc read_corners {} {
   set ::timing_modes {slow fast}
 }
 
-# runs a script once in every mode of the session, or once if there are none
+# runs a script once in every mode of the session, or once if there are none; commands
+# go back to the slow corner's mode, whose clocks the flow's own queries name
 proc in_modes {script} {
   if {![info exists ::timing_modes]} {
     uplevel 1 $script
@@ -90,6 +91,7 @@ proc in_modes {script} {
     set_mode $mode
     uplevel 1 $script
   }
+  set_mode [lindex $::timing_modes 0]
 }
 
 proc macro_instances {masters} {
@@ -294,6 +296,7 @@ proc setup_timing {sdc} {
       }
       read_sdc -mode $corner $sdc
     }
+    set_mode [lindex $::timing_modes 0]
   } else {
     read_sdc $sdc
   }
