@@ -20,13 +20,54 @@ if {[info exists PLACE_KEEP_RESIZE_BELOW_OVERFLOW]} {
 global_placement -timing_driven -density $PLACE_DENSITY {*}$options
 
 # a buffer at each port that switches, then slew and load repair, legal sites
-if {[info exists OUTPUT_PORT_BUFFER]} {
+if {[info exists OUTPUT_PORT_LOADS]} {
   buffer_ports -inputs
 
   # a partition's outputs drive the top's long wires, which its own constraints do not
-  # see, so their buffers are sized for the top and kept
-  buffer_ports -outputs -buffer_cell $OUTPUT_PORT_BUFFER
-  set_dont_touch [get_cells -filter "ref_name == $OUTPUT_PORT_BUFFER" output*]
+  # see: each buffer is sized on the load of the top's routed wire at its pin, and kept
+  buffer_ports -outputs -buffer_cell [lindex $OUTPUT_PORT_BUFFERS 0]
+  set file [open $OUTPUT_PORT_LOADS]
+  set loads [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)$} $line -> port load]} {
+      error "unparsed line in $OUTPUT_PORT_LOADS: $line"
+    }
+    dict set loads $port $load
+  }
+  close $file
+  estimate_parasitics -placement
+  set report [open $build_dir/output_buffers.rpt w]
+  set sized {}
+  foreach port [all_outputs] {
+    set name [get_name $port]
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set buffer [get_cells -of_objects $driver]
+    if {![string match output* [get_name $buffer]]} {
+      continue
+    }
+    if {![dict exists $loads $name]} {
+      error "no top load for output $name in $OUTPUT_PORT_LOADS"
+    }
+    set_load [dict get $loads $name] $port
+    foreach cell $OUTPUT_PORT_BUFFERS {
+      replace_cell $buffer $cell
+      set slew [get_property $port slew_max]
+      if {$slew <= $OUTPUT_PORT_SLEW} {
+        break
+      }
+    }
+    puts $report [format "%s %.2f %s %.1f" $name [dict get $loads $name] $cell $slew]
+    lappend sized $buffer
+  }
+  close $report
+  if {[llength $sized] != [dict size $loads]} {
+    error "[llength $sized] output buffers sized, [dict size $loads] top loads"
+  }
+  set_dont_touch $sized
 } else {
   buffer_ports
 }
