@@ -58,6 +58,9 @@ if {![missed] && [llength $retrimmed] == 0} {
 for {set round 1} {$round <= $ECO_ROUNDS && ([missed] || ($round == 1 && [llength $retrimmed]))} {incr round} {
   global_route -start_incremental
   repair_hold $ECO_HOLD_MARGIN
+
+  # a weak delay cell on a long wire can end over the slew limit
+  repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_SLEW_MARGIN
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   detailed_placement
   check_placement

@@ -115,6 +115,7 @@ set HOLD_BUFFER_PERCENT 40
 
 # last repairs on the routed database
 set ECO_SETUP_MARGIN 5
+set ECO_SLEW_MARGIN 3
 # flat timing reads the top's port paths up to 8 ps apart from the top alone
 set ECO_HOLD_MARGIN 10
 set ECO_ROUNDS 2

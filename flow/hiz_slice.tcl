@@ -87,6 +87,7 @@ set HOLD_BUFFER_PERCENT 20
 
 # last repairs on the routed database
 set ECO_SETUP_MARGIN 5
+set ECO_SLEW_MARGIN 3
 # flat timing reads hold inside the slice a few ps worse than the slice alone
 set ECO_HOLD_MARGIN 6
 set ECO_ROUNDS 2
