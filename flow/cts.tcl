@@ -135,9 +135,11 @@ close $report
 global_connect
 detailed_placement
 
-# constraints again, now that port budgets can count from the tree
-setup_built_timing $::env(SDC_FILE)
+# constraints again, now that port budgets can count from the tree; the wires are
+# estimated first, since the constraints pick each budget's reference register by its
+# clock arrival as the constraints are read
 estimate_parasitics -placement
+setup_built_timing $::env(SDC_FILE)
 report_cts -out_file $build_dir/cts_tree.rpt
 
 set report [open $build_dir/cts_balance.rpt w]
@@ -197,8 +199,8 @@ close $report
 detailed_placement
 
 # the port budgets' reference registers again, on the balanced tree
-setup_built_timing $::env(SDC_FILE)
 estimate_parasitics -placement
+setup_built_timing $::env(SDC_FILE)
 
 # setup repair behind the tree; hold waits for the global routes, since buffers put in
 # here for latencies that routing then moves are never taken out

@@ -4,12 +4,14 @@ read_corners
 read_db $build_dir/6_route.odb
 setup_built_timing $::env(SDC_FILE)
 
-# timing on extracted wires
+# timing on extracted wires, with the constraints read again on them, since they pick
+# each port budget's reference register by its clock arrival
 set_via_resistances
 proc extract_for_timing {name} {
   extract_parasitics -ext_model_file $::RCX_RULES
   write_spef $::build_dir/$name.spef
   read_spef $::build_dir/$name.spef
+  setup_built_timing $::env(SDC_FILE)
 }
 
 proc missed {} {

@@ -9,6 +9,7 @@ setup_built_timing $::env(SDC_FILE)
 # each kept only if every path through it keeps the margin
 if {[info exists LEAKAGE_SWAP_SLACK]} {
   read_spef $build_dir/eco.spef
+  setup_built_timing $::env(SDC_FILE)
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -69,6 +70,7 @@ set_via_resistances
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+setup_built_timing $::env(SDC_FILE)
 report_stage final
 
 set summary [open $build_dir/final.rpt a]

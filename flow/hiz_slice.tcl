@@ -66,9 +66,10 @@ set SCAN_COLUMN_WIDTH 5.0
 set LOCKUP_LATCH_CELL DLLx1_ASAP7_75t_R
 
 # clock tree
-# the tree's buffers are the fastest flavour, since the time that the tree takes
-# counts twice, at its early and late derates, against every input's hold
-set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# the tree's buffers are LVT: at full load the slice's SLVT clock buffers took 2.2 of its
+# 2.4 mW in SLVT cells (power-breakdown-1), and the slower tree costs the slice's inputs
+# little hold, since its tree is short
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set MACRO_CLOCK_BUFFER BUFx16f_ASAP7_75t_R
 set MACRO_CLOCK_LEVELS 3
 set MACRO_CLOCK_PINS {rclk wclk}

@@ -74,8 +74,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 in_modes {unset_case_analysis [get_ports $::CASE_PORTS]}
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-setup_built_timing $::env(SDC_FILE)
 estimate_parasitics -global_routing
+setup_built_timing $::env(SDC_FILE)
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
 # an input's minimum delay counts from the reference register at its early derate, so every

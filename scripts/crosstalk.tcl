@@ -13,14 +13,16 @@ file mkdir $out_dir
 
 read_timing $corner
 read_db $::env(ODB_FILE)
-setup_built_timing $::env(SDC_FILE)
 if {[info commands coupling_reading] eq ""} {
   error "the hooks $::env(PNR_HOOKS) have no proc coupling_reading"
 }
 
 # the couplings are kept too, only to show that the parasitics have them: the
-# crosstalk terms read each net's coupling capacitance from the file either way
+# crosstalk terms read each net's coupling capacitance from the file either way;
+# the constraints come after the parasitics, since they pick each port budget's
+# reference register by its clock arrival
 read_spef -keep_capacitive_coupling $::env(SPEF_FILE)
+setup_built_timing $::env(SDC_FILE)
 sta::redirect_string_begin
 report_net_couplings -digits 2
 set couplings [sta::redirect_string_end]
