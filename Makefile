@@ -57,6 +57,7 @@ help:
 	@echo 'signoff              every level from a clean build to GDS, then the whole sign-off and own checks'
 	@echo 'own-checks           scan shift, flat timing, power ratios and the four-state check'
 	@echo 'power-ratios         idle and quarter-load power against full load on the routed netlists'
+	@echo 'power-breakdown      full-load power of the top and each slice by unit, group and Vt, from the power-ratios dump'
 	@echo 'flat-timing          flat timing of both levels at SS and FF'
 	@echo 'handoff              views of both levels into build/handoff from the routed databases build/hiz_slice/8_final.odb'
 	@echo '                     and build/hiz_cluster/8_final.odb: GDS, LEF, netlist, standalone SDC of each mode, one SPEF a level'
@@ -293,6 +294,19 @@ $(POWER_DIR)/obj/hiz_cluster_tb: $(POWER_DIR)/netlists.sum $(POWER_DIR)/cells.v 
 power-ratios: $(POWER_DIR)/obj/hiz_cluster_tb
 	python3 scripts/power_ratios.py --sim $< --sta '$(STA)' --build $(BUILD) --platform $(PLATFORM_DIR) \
 	  --out $(POWER_DIR) --period-ns $(BENCH_PERIOD_NS) --jobs $(POWER_SIM_THREADS)
+
+# full-load power of the top and of each slice by unit, group and threshold flavour.
+# It reads the full-load dump and summary that power-ratios left in the power
+# folder and fails without them, rather than naming them as prerequisites, so
+# that it never starts a simulation or a layout.
+.PHONY: power-breakdown
+POWER_BREAKDOWN_BUILD ?= $(BUILD)
+POWER_BREAKDOWN_POWER ?= $(POWER_BREAKDOWN_BUILD)/power
+POWER_BREAKDOWN_OUT ?= $(POWER_BREAKDOWN_POWER)/breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --sta '$(STA)' --build $(POWER_BREAKDOWN_BUILD) --power $(POWER_BREAKDOWN_POWER) \
+	  --platform $(PLATFORM_DIR) --out $(POWER_BREAKDOWN_OUT)
 
 # hand-off views of both levels, named by level, corner and the checkout's commit,
 # with a '+' where tracked files differ from it. Every source that the layouts'
