@@ -286,13 +286,14 @@ def main():
         total = totals[level]
         lines.append(f"{level}: {len(level_rows)} standard cells, "
                      + ", ".join(f"{name} {value:.4f}" for name, value in zip(FIGURES, total)))
-        units, unit_sum = table("by unit", tally(level_rows, "unit"), total)
+        units = tally(level_rows, "unit")
+        unit_lines, unit_sum = table("by unit", units, total)
         groups = tally(level_rows, "group")
         group_lines, group_sum = table("by group", groups, total, [group for group, rule in GROUPS])
         flavours = tally(level_rows, "flavour")
         flavour_lines, flavour_sum = table("by threshold flavour", flavours, total, list(FLAVOURS.values()))
         clock_pins = groups["registers"]["clock_pin"]
-        lines += units + [""] + group_lines
+        lines += unit_lines + [""] + group_lines
         lines.append(f"{'  register clock pins':28} {'':7} {'':9} {clock_pins:9.4f}   (internal power within registers)")
         lines.append(f"{'clock network and pins':28} {'':7} {'':9} {'':9} {'':9} {'':9} "
                      f"{groups['clock network']['figures'][3] + clock_pins:9.4f}")
@@ -317,12 +318,12 @@ def main():
         else:
             lines.append(f"power ratios, full load: {ratio[3]:.4f} mW, difference {total[3] - ratio[3]:+.4f} mW")
         lines.append("")
-        data["levels"][level] = {"total": total, "units": units, "groups": {name: entry for name, entry in groups.items()},
-                                 "flavours": flavours, "register_clock_pins": clock_pins, "memories_mw": memories}
+        data["levels"][level] = {"total": total, "units": units, "groups": groups, "flavours": flavours,
+                                 "register_clock_pins": clock_pins, "memories_mw": memories}
 
     stdcell = sum(total[3] for total in totals.values())
     tool = report["tool_groups"]
-    ours = tally([row for row in rows], "group")
+    ours = tally(rows, "group")
     lines += [
         f"cluster standard cells {stdcell:.4f} mW, memories (estimate) {sum(inputs['macro_mw'].values()):.4f} mW",
         f"the tool's own groups, whole cluster: sequential {tool['sequential'][3]:.4f}, combinational "
