@@ -136,3 +136,5 @@ release-slice-2,05113a2,hiz_slice,whole sign-off --release,0.052,,0.004,0,0,4075
 release-cluster-3,05113a2,hiz_cluster,whole sign-off --release,0.071,,0.001,0,0,4022.4,23199
 summary-figures-3,05113a2,both,IR per rail and Vt mix,,,,,,,
 ci-idle-4,05113a2,both,CI on an idle machine,,,,,,,
+power-breakdown-1,05113a2,both,full-load power by unit group and Vt,,,,,,,
+power-breakdown-2,5d76208,both,full-load power by unit group and Vt of make-signoff-4,,,,,,,
