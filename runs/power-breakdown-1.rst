@@ -30,12 +30,13 @@ estimate.
 Levels
 ------
 
-The groups of each level add up to its total. The totals are those of
+The units, groups and flavours of each level add up to its total within
+0.1%, 0.07% at the top and 0.006% in the slices. The totals are those of
 ``power-ratios-6`` to the last digit, since the same tool reads the same
 inputs. The sums of the cells lie a little above them, by 0.0055 mW at the
-top and 0.0004 mW in each slice. The tool adds the design's total in single
-precision, and the top's total is what remains of it after the slices, so the
-rounding lands there. The sums of the tool's own groups (sequential 13.380,
+top and 0.0004 mW in each slice. The most likely cause is that the tool adds
+its totals in single precision. The top's total is what remains of the
+design's after the slices, so the rounding lands there. The sums of the tool's own groups (sequential 13.380,
 combinational 6.428, clock 14.148 mW) equal those of the cells, 33.956 mW,
 against its design total of 33.949 mW.
 
