@@ -138,3 +138,5 @@ summary-figures-3,05113a2,both,IR per rail and Vt mix,,,,,,,
 ci-idle-4,05113a2,both,CI on an idle machine,,,,,,,
 crosstalk-1,05113a2,hiz_cluster,crosstalk at SS and FF coupled (plain 0.076/-0.001),-0.131,-6.207,-0.037,,,,
 crosstalk-1,05113a2,hiz_slice,crosstalk at SS and FF coupled (plain 0.032/0.022),-0.087,-42.034,-0.033,,,,
+power-breakdown-1,05113a2,both,full-load power by unit group and Vt,,,,,,,
+power-breakdown-2,5d76208,both,full-load power by unit group and Vt of make-signoff-4,,,,,,,
