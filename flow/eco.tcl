@@ -59,7 +59,15 @@ if {![missed] && [llength $retrimmed] == 0} {
 # so that only the ends that miss get buffers
 for {set round 1} {$round <= $ECO_ROUNDS && ([missed] || ($round == 1 && [llength $retrimmed]))} {incr round} {
   global_route -start_incremental
-  repair_hold $ECO_HOLD_MARGIN
+  # hold to a margin of each corner's own, as the sign-off's hold uncertainty raised by it
+  # in that corner's mode; the constraints are read again after
+  foreach corner $timing_modes {
+    set_mode $corner
+    set_clock_uncertainty -hold [expr {$HOLD_UNCERTAINTY + [dict get $ECO_HOLD_MARGINS $corner]}] [all_clocks]
+  }
+  set_mode [lindex $timing_modes 0]
+  repair_hold 0
+  setup_built_timing $::env(SDC_FILE)
 
   # a weak delay cell on a long wire can end over the slew limit
   repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_SLEW_MARGIN

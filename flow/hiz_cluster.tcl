@@ -116,8 +116,11 @@ set HOLD_BUFFER_PERCENT 40
 # last repairs on the routed database
 set ECO_SETUP_MARGIN 5
 set ECO_SLEW_MARGIN 3
-# flat timing reads the top's port paths up to 8 ps apart from the top alone
-set ECO_HOLD_MARGIN 10
+# hold margins by corner (ps) on the sign-off's hold uncertainty: 10 at SS, where the
+# release asks 8 ps of slack, and 3 at FF, where every input's hold is shortest and
+# 10 ps took 1,155 hold buffers
+set HOLD_UNCERTAINTY 8
+set ECO_HOLD_MARGINS {slow 10 fast 3}
 set ECO_ROUNDS 2
 
 # routing

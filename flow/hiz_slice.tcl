@@ -66,10 +66,10 @@ set SCAN_COLUMN_WIDTH 5.0
 set LOCKUP_LATCH_CELL DLLx1_ASAP7_75t_R
 
 # clock tree
-# the tree's buffers are LVT: at full load the slice's SLVT clock buffers took 2.2 of its
-# 2.4 mW in SLVT cells (power-breakdown-1), and the slower tree costs the slice's inputs
-# little hold, since its tree is short
-set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# the tree's buffers are the fastest flavour, since the time that the tree takes
+# counts twice, at its early and late derates, against every input's hold; an LVT tree
+# took the slice's registers 73 ps later at SS, and the top 767 more hold buffers
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set MACRO_CLOCK_BUFFER BUFx16f_ASAP7_75t_R
 set MACRO_CLOCK_LEVELS 3
 set MACRO_CLOCK_PINS {rclk wclk}
@@ -89,8 +89,11 @@ set HOLD_BUFFER_PERCENT 20
 # last repairs on the routed database
 set ECO_SETUP_MARGIN 5
 set ECO_SLEW_MARGIN 3
-# flat timing reads hold inside the slice a few ps worse than the slice alone
-set ECO_HOLD_MARGIN 6
+# hold margins by corner (ps) on the sign-off's hold uncertainty: 10 at SS, where the
+# release asks 8 ps of slack, and 6 at FF, since flat timing reads hold inside the slice
+# up to 4.4 ps worse than the slice alone
+set HOLD_UNCERTAINTY 8
+set ECO_HOLD_MARGINS {slow 10 fast 6}
 set ECO_ROUNDS 2
 
 # routing
