@@ -16,7 +16,7 @@ proc extract_for_timing {name} {
 
 proc missed {} {
   foreach corner {slow fast} {
-    if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
+    if {[sta::worst_slack -scene $corner -max] < $::ECO_SETUP_MARGIN || [sta::worst_slack -scene $corner -min] < 0} {
       return 1
     }
   }

@@ -114,7 +114,9 @@ set HOLD_REPAIR_STAGE eco
 set HOLD_BUFFER_PERCENT 40
 
 # last repairs on the routed database
-set ECO_SETUP_MARGIN 5
+# the layout reads the top's setup within a few ps of the sign-off, and the release
+# keeps 61 ps at SS
+set ECO_SETUP_MARGIN 20
 set ECO_SLEW_MARGIN 3
 # hold margins by corner (ps) on the sign-off's hold uncertainty: 10 at SS, where the
 # release asks 8 ps of slack, and 3 at FF, where every input's hold is shortest and
