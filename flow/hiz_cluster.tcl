@@ -102,10 +102,12 @@ set TRUNK_ROOT_CELL BUFx24_ASAP7_75t_SL
 set TRUNK_ARM_CELL BUFx16f_ASAP7_75t_SL
 set TRUNK_LAYERS {M6 M7}
 
-# timing repair, at SS for setup and FF for hold; routed wires add to the slews of global routes
+# timing repair; routed wires add to the slews of global routes, and setup at 10 ps left the
+# input path quad_in_valid to u_crossbar.quad_in_ready at 46 ps after routing, which the
+# ECO's repair did not mend
 set SLEW_MARGIN 10
 set CAP_MARGIN 10
-set SETUP_MARGIN 10
+set SETUP_MARGIN 25
 set HOLD_MARGIN 5
 set HOLD_REPAIR_STAGE eco
 
@@ -119,10 +121,10 @@ set HOLD_BUFFER_PERCENT 40
 set ECO_SETUP_MARGIN 20
 set ECO_SLEW_MARGIN 3
 # hold margins by corner (ps) on the sign-off's hold uncertainty: 10 at SS, where the
-# release asks 8 ps of slack, and 3 at FF, where every input's hold is shortest and
-# 10 ps took 1,155 hold buffers
+# release asks 8 ps of slack, and 6 at FF, where the layout reads some inputs up to
+# 3.2 ps better than the sign-off; 3 ps left quad_in_data[53] at -0.7 ps
 set HOLD_UNCERTAINTY 8
-set ECO_HOLD_MARGINS {slow 10 fast 3}
+set ECO_HOLD_MARGINS {slow 10 fast 6}
 set ECO_ROUNDS 2
 
 # routing
