@@ -470,6 +470,33 @@ Software keeps to these rules.
 - ``CTRL.gating_disable`` holds the root gate and the slices' entry gates open.
   It is meant for debug and costs power.
 
+Crosstalk
+---------
+
+The sign-off's timing has no crosstalk or noise check, and the layout leaves
+the layout tool's noise cures off. What switching neighbours do to delay was
+measured with the layout tool's coupled reading, on the routed and extracted
+levels with the coupling capacitances of their parasitics, one corner a
+session (``make crosstalk``, runs ``crosstalk-1`` to ``crosstalk-3``). On
+release 1.2 every level misses in that reading (``runs/release-3.rst``):
+late edges on the top's nets over the slices and memories and into their
+pins come 81 and 45 ps later at SS at the median (``crosstalk-1``), and the
+slice's own nets lose up to 177 ps. Three protections were tried and none was kept
+(``runs/crosstalk-2.rst``). An integrator who times the cluster with
+crosstalk must expect these losses. The nets to keep clear are:
+
+- the top's wires over the slices (M7, above the slices' own routing) and
+  into the slices' south-edge pins;
+- the nets into the backing store's memories, and in the slice into its
+  register files, whose hold falls at FF in the coupled reading;
+- the top's input and output port nets at the west and east edges, which
+  the neighbouring blocks' wires run beside.
+
+Not analysed: the height of glitches that switching neighbours put on quiet
+nets (resets, enables, the memories' inputs), since no tool here computes
+it; the typical corner; and crosstalk inside a slice as seen from the top,
+which reads the slice by its timing views.
+
 Known limitations
 -----------------
 

@@ -1089,6 +1089,36 @@ levels' clock trees (the slice's tree starts after its own entry gate).
 ``clk_enable`` has the same budget but is checked against the entry gate's own
 clock pin, which is earlier than the slice's registers.
 
+Hold is repaired after routing, on the extracted wires, against SS and FF
+together. Each corner's margin is added to the 8 ps hold uncertainty in that
+corner's timing mode while hold buffers are placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - SS margin
+     - FF margin
+     - Basis
+   * - Slice
+     - 10 ps
+     - 6 ps
+     - 8 ps of slack at SS, and the slice's timing views, which read hold
+       inside the slice up to 4.4 ps better at FF than flat timing does
+   * - Top
+     - 10 ps
+     - 6 ps
+     - 8 ps of slack at SS, and the layout's reading of the input ports, up
+       to 3.6 ps better than the sign-off's at FF
+
+The slack asked at SS (8 ps) is the hold of release 1.0's successor less
+10 ps. TT lies between the two corners and is not repaired on its own. At
+the top a margin of 3 ps at FF left one input 0.7 ps short in the sign-off.
+The layout reads some of the top's inputs up to 6.4 ps better than the
+sign-off at SS, which leaves less than the SS margin on those paths; they
+keep more than the target on the present layout only.
+
 Power figures are taken at the typical corner (TT, 0.7 V, 25 C) from the
 testbench's activity on the routed netlists with their parasitics: full load is
 run ``workload``, idle is run ``idle`` and quarter load is run ``quarter``. The
@@ -1104,11 +1134,11 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of commit ``25c264a`` (slice GDS ``b9259c32``, top GDS ``db4782a1``). A
+of release 1.2 (slice GDS ``66ae6bc3``, top GDS ``1769cc1f``). A
 combinational cell counts to the unit of the registers its output reaches
 first; "ports" are cells that reach only output ports. The top's synthesis
-reads the slice's slow view, so its count follows the slice's layout (18,880
-cells on the slice of release 1.0).
+reads the slice's slow view, so its count follows the slice's layout (18,817
+cells on the slice of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -1119,69 +1149,76 @@ cells on the slice of release 1.0).
      - Placed
      - Added
    * - Backing store (``u_backing``)
-     - 4,896
-     - 5,840
-     - 944
+     - 4,885
+     - 5,776
+     - 891
    * - Register file (``u_regfile``)
-     - 4,120
-     - 4,325
-     - 205
+     - 4,125
+     - 4,366
+     - 241
    * - Output registers (``u_outputs``)
-     - 2,952
-     - 3,311
-     - 359
+     - 2,957
+     - 3,309
+     - 352
    * - Crossbar (``u_crossbar``)
-     - 2,573
-     - 3,169
-     - 596
+     - 2,578
+     - 3,393
+     - 815
    * - Delivery logic under the four slices
      - 1,092
-     - 1,938
-     - 846
+     - 1,974
+     - 882
    * - Bank busy flags (``u_bank_busy``)
-     - 701
-     - 734
-     - 33
+     - 711
+     - 735
+     - 24
    * - Port logic
-     - 684
-     - 1,495
-     - 811
+     - 692
+     - 1,525
+     - 833
    * - Completion router (``u_cpl_router``)
-     - 641
-     - 788
-     - 147
+     - 639
+     - 779
+     - 140
    * - L2 port (``u_l2``)
-     - 567
-     - 745
-     - 178
+     - 570
+     - 795
+     - 225
    * - AXI4-Lite slave, input registers, gate controller, flush, resets
-     - 591
-     - 854
-     - 263
+     - 577
+     - 936
+     - 359
    * - Top, standard cells
-     - 18,817
-     - 23,199
-     - 4,382
+     - 18,826
+     - 23,588
+     - 4,762
 
-Of the 4,382 cells that placement adds to the top, 278 are hold buffers, 156
-clock tree and delay cells, 1,478 port buffers, one scan
-lockup latch and 2,390 repair buffers (1,275 slew repair and 1,115 timing
-repair cells) with 68 remapped gates. Three settings of the layout keep the
+Of the 4,762 cells that placement adds to the top, 433 are hold buffers, 165
+clock tree and delay cells, 1,478 port buffers, one scan lockup latch and
+2,818 repair cells (1,180 slew repair and 1,435 timing repair cells, 79
+remapped gates and copies of tie cells). Three settings of the layout keep the
 repair to what the limits need (``runs/repair-census-1.rst``,
 ``runs/area-1.rst``). The router's repair of nets among the slices and the
 memories, which sharpens their edges against switching neighbours beyond any
 limit, is off; on the top of ``make-signoff-4`` it had put in 3,590 of
-4,194 slew repair cells. Placement keeps no buffers of its own, which it put
-in before its cells were spread (3,044 at the top, 1,652 in the slice). The
-slice's 221 output buffers are ``BUFx12f`` and kept, since they drive the
-top's long wires rather than the 10 fF of the slice's constraints. Slew repair
+4,194 slew repair cells. What switching neighbours then do to delay is
+measured and not repaired (``runs/crosstalk-2.rst``). Placement keeps no
+buffers of its own, which it put in before its cells were spread (3,044 at
+the top, 1,652 in the slice). Each of
+the slice's 221 output buffers is the smallest of ``BUFx4f``, ``BUFx6f``,
+``BUFx8`` and ``BUFx12f`` whose edge stays within 60 ps at SS on the load that
+the routed top puts on its pin (``flow/hiz_slice.port_loads``, the largest of
+the four slices, 8.5 to 41.6 fF), and is kept, since these buffers drive the
+top's long wires rather than the 10 fF of the slice's constraints. After
+routing, SLVT cells whose paths keep 60 ps (slice) or 80 ps (top) of setup
+slack at SS become LVT, one at a time, each kept while its paths keep 48 or
+65 ps. Slew repair
 keeps 10% of the kit's limit of 320 ps in hand on global routes (repair to
 288 ps), because slews grow from global to detailed routes; the sign-off's
-slew check goes by the limit itself. 757 of the top's slew repair cells serve
-nets that would exceed the limit without them, and 145 that margin. The slice
-adds 1,930 to its 22,054 synthesized cells: 165 hold buffers, 153 clock cells,
-529 port buffers and 1,180 repair cells. The placed cluster is therefore
-4 x 23,984 + 23,199 = 119,135 cells. ``PENDING_ENTRIES`` stays at 16, its
+slew check goes by the limit itself. The slice adds 1,973 to its 22,054
+synthesized cells: 203 hold buffers, 151 clock cells, 529 port buffers and
+1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 23,588 =
+119,696 cells. ``PENDING_ENTRIES`` stays at 16, its
 value nearest the plan, since each further entry adds about 600 cells to every
 slice.
 

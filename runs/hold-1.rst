@@ -56,3 +56,52 @@ Worst hold and setup of release 1.1's top, in ps:
    flow, a mode a corner, flow parasitics       +2.8      +2.5      +72.1
 
 The last line has the parasitics without via resistance, from before the fix.
+
+A second cause showed on the first layouts with the fix (``q-cluster-2``,
+``--only slack,electrical,clocks`` on the layouts of ``a0beaad``): the stages
+read the constraints before the wires were estimated or extracted, so the
+helper picked the references on unloaded clock nets, and the flow still read
+the ``cpl_data`` inputs' SS hold 8.4 ps and ``quad_in_data``'s FF hold 8.1 ps
+better than the sign-off. Every stage now reads the constraints again once
+the wires are estimated or extracted (``a739c08``).
+
+Hold is repaired in the ECO stage against SS and FF together, each to a
+margin of its own: the corner's mode carries the sign-off's hold uncertainty
+plus the margin, 10 ps at SS and 6 ps at FF at both levels
+(``flow/hiz_slice.tcl``, ``flow/hiz_cluster.tcl``; ``96a3a84``, and
+``ce97e55`` for the top's FF margin). The specification derives them (section
+Targets and budgets). At 3 ps of FF margin the top of ``212d35a`` missed FF
+hold by 0.7 ps in the sign-off (``q-cluster-4``, ``quad_in_data[53]``), which
+the flow read 3.2 ps better.
+
+Result
+------
+
+Worst slack of release 1.2's layouts (``ce97e55``; slice GDS ``66ae6bc3``,
+top GDS ``1769cc1f``) in the sign-off's whole runs ``record-slice-3`` and
+``record-cluster-3``, with the flow's final report beside it, in ns:
+
+.. code-block:: text
+
+   level  corner  hold sign-off  hold flow  setup sign-off  target hold
+   top    SS      +0.0215        +0.025     +0.0694         +0.008
+   top    TT      +0.0108        not read   +0.2038         +0.003
+   top    FF      +0.0025        +0.005     +0.2650          0.000
+   slice  SS      +0.0171        +0.018     +0.0551         +0.008
+   slice  TT      +0.0114        not read   +0.2471         +0.003
+   slice  FF      +0.0051        +0.006     +0.3428          0.000
+
+Hold buffers: top 433 (release 1.1: 278), slice 203 (release 1.1: 165).
+
+The flow reads the worst hold within 3.5 ps (SS) and 2.5 ps (FF) of the
+sign-off at the top and within 1 ps in the slice, but not every port path of
+the top within 1 ps. Compared path by path over the paths that both reports
+list, ``s_axi_araddr[6]`` reads 6.4 ps better at SS and 3.6 ps better at FF,
+and ``quad_in_data`` up to 4.4 and 2.4 ps. The cause is the same helper: it
+takes the clock arrivals of every scene that the session holds, and when the
+constraints are read again with both scenes built, each mode resolves its
+reference register over both corners once more. Only a session with one
+corner resolves them as the sign-off does. The fix that remains is to read,
+in each mode, constraints resolved in a session of that corner alone (as
+``make handoff`` writes them, one plain SDC a corner); it was not done in
+this release. The margins cover the difference on these layouts.

@@ -140,3 +140,16 @@ crosstalk-1,05113a2,hiz_cluster,crosstalk at SS and FF coupled (plain 0.076/-0.0
 crosstalk-1,05113a2,hiz_slice,crosstalk at SS and FF coupled (plain 0.032/0.022),-0.087,-42.034,-0.033,,,,
 power-breakdown-1,05113a2,both,full-load power by unit group and Vt,,,,,,,
 power-breakdown-2,5d76208,both,full-load power by unit group and Vt of make-signoff-4,,,,,,,
+hold-1,05113a2,hiz_cluster,port hold with one mode and with a mode a corner on release 1.1,,,,,,,
+trial-coupled-repair,dfe7613,both,trial: repair on the coupled reading with the noise cures on (coupled top SS setup +0.003 FF hold -0.012),,,,0,0,,29327
+trial-double-spacing,a0beaad,hiz_cluster,trial: double spacing on 1565 long nets over the blocks (before ECO; ECO reroute failed),0.017,,-0.014,0,,,24469
+crosstalk-2,a739c08,both,coupled reading of release 1.1 and three attempts,,,,,,,
+q-cluster-2,a0beaad,hiz_cluster,sign-off slack electrical clocks,0.071,,0.001,,,,23708
+power-lvt-1,a739c08,both,power ratios with the slice's clock tree in LVT,,,,,,,24410
+power-ratios-7,96a3a84,both,power ratios,,,,,,,23417
+q-cluster-3,96a3a84,hiz_cluster,sign-off slack electrical,0.070,,0.001,,,,23417
+q-cluster-4,212d35a,hiz_cluster,sign-off slack,0.055,,-0.001,,,,23561
+rel11-build-1,05113a2,both,release 1.1 rebuilt from its commit,,,,,,,
+record-slice-3,ce97e55,hiz_slice,whole sign-off with --record,0.055,,0.005,0,0,4075.9,24027
+record-cluster-3,ce97e55,hiz_cluster,whole sign-off with --record,0.069,,0.002,0,0,4049.7,23588
+summary-figures-4,ce97e55,both,IR per rail and Vt mix,,,,,,,
