@@ -6,10 +6,12 @@ ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
 carries no signals. It contains four placed copies of the hardened partition
 ``hiz_slice``. Ports, formats and the register map are given in
 *Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
-The figures below are taken from the routed layouts of release 1.1 (commit
-``05113a2``, slice GDS ``b9259c32``, top GDS ``db4782a1``) and from the sign-off
-runs on them (``record-slice-1``, ``record-cluster-1`` and ``make-signoff-5``),
-except where an earlier run is named.
+The figures below are taken from the routed layouts of release 1.2 (slice GDS
+``66ae6bc3``, top GDS ``1769cc1f``) and from the sign-off runs on them
+(``record-slice-3``, ``record-cluster-3``), except where another run is named.
+The clock balance by corner and flat timing were not measured again on these
+layouts; their figures are release 1.1's (``clock-latency-5``,
+``flat-timing-11``).
 
 Clocks
 ------
@@ -111,8 +113,8 @@ together, and again on the extracted wires of the routed layout: on average
 they take the clock 2.6, 1.8 and 0.3 ps before the slices' registers at SS,
 TT and FF. The ``axi_clk`` registers are balanced to the ``clk`` registers that
 they meet and come 4.5, 3.1 and 4.2 ps after the slices' registers. The
-sign-off's own clock measure in ``record-cluster-1`` gives means of 324.1,
-253.4 and 217.2 ps for ``clk`` and 327.6, 254.9 and 218.5 ps for ``axi_clk`` at
+sign-off's own clock measure in ``record-cluster-3`` gives means of 345.4,
+263.3 and 221.7 ps for ``clk`` and 340.7, 263.9 and 225.2 ps for ``axi_clk`` at
 SS, TT and FF.
 
 Resets
@@ -264,9 +266,9 @@ same budgets at its 10 ns period.
 
 A neighbour whose registers take the clock earlier or later than the cluster's
 port registers gains or loses that difference from its budget. In
-``record-cluster-1`` the 1,715 ``clk`` port registers lie within 23.6, 22.2
-and 22.5 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps), and
-the 89 ``axi_clk`` port registers within 2.3, 2.3 and 2.5 ps. In flat
+``record-cluster-3`` the 1,714 ``clk`` port registers lie within 15.8, 12.3
+and 11.8 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps), and
+the 89 ``axi_clk`` port registers within 3.6, 3.2 and 3.2 ps. In flat
 timing (``flat-timing-11``) the port paths meet setup by 0.202 ns and hold by
 0.001 ns at SS, and setup by 0.257 ns and hold by 0.001 ns at FF.
 The hand-off's constraints give each corner's reference register by name, one
@@ -277,8 +279,8 @@ Every signal port of the slice has a budget of 0.45 ns on inputs and outputs,
 minimum 0, counted from the slice's mean register arrival. ``clk_enable`` has
 the same budget but is checked against the entry gate's own clock pin. The
 budget is derived in *Quadrille-HIZ specification*, section Targets and
-budgets. In ``record-slice-1`` the slice's 1,319 port registers lie within
-9.2 ps of their mean at SS.
+budgets. In ``record-slice-3`` the slice's 1,319 port registers lie within
+25.2 ps of their mean at SS.
 
 Scan
 ----
@@ -398,11 +400,11 @@ drop).
    * - Top, with the slices' current
      - 1.8%
      - 1.30% on ``VDD``, 1.25% on ``VSS``
-     - ``record-cluster-1``
+     - ``record-cluster-3``
    * - Slice
      - 0.6%
-     - 0.32% on ``VDD``, 0.29% on ``VSS``
-     - ``record-slice-1``
+     - 0.33% on ``VDD``, 0.30% on ``VSS``
+     - ``record-slice-3``
    * - Both, at 1.25 times the full-load power
      - 3%
      - 2.03% on ``VDD``, 1.93% on ``VSS``
@@ -500,11 +502,11 @@ which reads the slice by its timing views.
 Known limitations
 -----------------
 
-- The completion inputs hold with the least slack at every corner
-  (``cpl_data`` to ``u_input.cpl_in_data``, +0.004, +0.002 and +0.001 ns at
-  SS, TT and FF in ``record-cluster-1``). A neighbour whose ``clk`` registers
-  take the clock later than the cluster's port registers must keep that
-  difference of hold on these ports.
+- The quad inputs hold with the least slack at every corner
+  (``quad_in_data`` to ``u_crossbar.i0_quad``, +0.0215, +0.0108 and
+  +0.0025 ns at SS, TT and FF in ``record-cluster-3``). A neighbour whose
+  ``clk`` registers take the clock later than the cluster's port registers
+  must keep that difference of hold on these ports.
 - The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``.
   They have a typical timing view only, so they carry a 10% derate at every
   corner, and their power figures (1.2 mW for each register file and 2.4 mW for

@@ -48,15 +48,18 @@ Result
    release 1.1 (power-ratios-6)              8.091   6.441-6.478    33.949   23,199
    LVT slice clock tree (a739c08)            8.379   6.349-6.386    33.858   24,410
    repair on the coupled reading (trial B)   8.643   6.268-6.306    33.807   29,327
-   release 1.2 (96a3a84, power-ratios-7)     8.184   6.348-6.387    33.670   23,417
+   96a3a84 (power-ratios-7)                  8.184   6.348-6.387    33.670   23,417
+   release 1.2 (ce97e55, power-ratios-8)     8.122   6.347-6.387    33.621   23,588
 
-Release 1.2 recovers 0.28 of release 1.1's 1.25 mW and misses the target of
-32.70 mW by 0.97 mW. Leakage fell from 0.054 to 0.032 mW a slice and from
+Release 1.2 recovers 0.33 of release 1.1's 1.25 mW and misses the target of
+32.70 mW by 0.92 mW. The layouts of ``96a3a84`` have release 1.2's slice and
+an earlier top. Leakage fell from 0.054 to 0.032 mW a slice and from
 0.028 to 0.017 mW at the top, but leakage was never the large part. The
 slices' internal power (3.88 to 3.90 mW) stays above that of
 ``make-signoff-4`` (3.79 to 3.81 mW), in their clock trees, and the top rose
-by 0.09 mW with its hold buffers and repair. Idle power is 2.4% of full load
-and quarter load 29.5% (33.4% of standard cells), within the limits.
+by 0.03 mW with its hold buffers and repair. Idle power is 2.3% of full load
+and quarter load 29.5% (33.3% of standard cells), within the limits
+(``power-ratios-8``).
 
 Not tried or not found: the top's delivery logic and crossbar output
 registers were not placed against the slice pins that they serve (the
