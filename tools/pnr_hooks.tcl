@@ -36,3 +36,15 @@ proc coupling_reading {on} {
     set_signoff_aim -placed
   }
 }
+
+# wire capacitance of the design and the part of it that couples to other nets, in fF,
+# from the layout tool's coupling report on parasitics read with their couplings kept
+proc coupling_capacitance {} {
+  sta::redirect_string_begin
+  report_net_couplings -digits 2
+  set couplings [sta::redirect_string_end]
+  if {![regexp {Wires have ([0-9.]+) fF, coupled ([0-9.]+)} $couplings -> wire_ff coupled_ff]} {
+    error "no summary in the coupling report: $couplings"
+  }
+  return [list $wire_ff $coupled_ff]
+}
