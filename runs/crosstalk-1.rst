@@ -5,15 +5,15 @@ Run ``crosstalk-1`` is ``make crosstalk CROSSTALK_BUILD=/var/cache/rel11-build``
 on the release 1.1 layouts (commit ``05113a2``, top GDS ``db4782a1``, slice
 GDS ``b9259c32``), with the scripts of this record's commit. It measures only;
 the flow is unchanged, and its hook ``repair_settings`` still turns the
-layout tool's noise cures off (``set_signoff_parts -noise_cures 0``).
+layout tool's noise cures off.
 
-``scripts/crosstalk.tcl`` reads a level's ``8_final.odb`` in laypnr with one
+``scripts/crosstalk.tcl`` reads a level's ``8_final.odb`` in the layout tool with one
 corner's libraries (and the slice's view of that corner at the top), the
 project's functional constraints once, and the routed ``final.spef``; one
 session for each level at SS and one at FF. In each session it takes three
 readings with the hook ``coupling_reading`` of ``tools/pnr_hooks.tcl``:
-*plain* (``set_signoff_aim -placed``: share 1, early 1, coupling 1, stacks 0,
-ports 0, no crosstalk), *coupled* (the same with ``-coupling 2``: late edges
+*plain* (the tool's reading of sign-off with its factors neutral and no
+crosstalk), *coupled* (the same with its coupling term on: late edges
 later and early edges earlier by each net's coupling capacitance and the
 timing windows of its neighbours) and *plain again*, which must give the
 first to the digit, and did. The plain reading equals the session's reading
@@ -30,13 +30,13 @@ The coupled reading needs the couplings of the parasitics, and the release
 SPEF files have them (``*CAP`` entries between two nets): the top's wires
 have 99,356 fF, of which 37,834 fF (38%) couple to other nets; the slice's
 36,680 fF, of which 9,488 fF (26%). ``read_spef -keep_capacitive_coupling``
-only keeps the pairs for ``report_net_couplings``; the coupled reading was the
+only keeps the pairs for the tool's coupling report; the coupled reading was the
 same with and without it, and no extraction in the session is needed. That
 the reading comes from the file's couplings was checked on the slice at SS:
 with ``-coupling_reduction_factor 0`` the coupled setup reading is -34.6 ps
-against -87.1 ps, and with ``set_signoff_parts -crosstalk_terms 0`` under
-``-coupling 2`` it falls back to the plain reading exactly (+31.7 ps), so the
-difference is the crosstalk terms alone. With ``-fitted_terms 0`` as well the
+against -87.1 ps, and with the tool's crosstalk terms turned off under the
+coupling term it falls back to the plain reading exactly (+31.7 ps), so the
+difference is the crosstalk terms alone. With its fitted terms off as well the
 slice's coupled SS setup reads -68.4 ps and hold -16.9 ps: about a fifth of
 the loss hangs on the tool's fitted terms that act through crosstalk.
 
@@ -57,7 +57,7 @@ Slacks in ps; *fails* counts endpoints under 0.
    hiz_slice    FF      plain       324.18        0.0      0      5.88        0.0      0
    hiz_slice    FF      coupled     300.09        0.0      0    -34.46    -4905.5    453
 
-The plain readings are laypnr's, one corner a session; the slice's equal its
+The plain readings are the layout tool's, one corner a session; the slice's equal its
 flow's final report (32 ps setup, 22 ps hold at SS, 6 ps hold at FF). The
 top's plain SS hold of -0.97 ps is the port path ``cpl_data[76]`` to
 ``u_input.cpl_in_data[76]``, which sign-off reads at +4 ps and OpenSTA at
@@ -161,11 +161,11 @@ Not measured
 ------------
 
 No tool here computes the height of a glitch that switching neighbours put on
-a quiet net: laypnr's ``report_power_profile -glitch`` counts logic glitches
-for energy and refuses ``-coupling``, and ``report_lib_cell -noise`` only
-prints the libraries' noise tables. So noise failures on quiet nets (resets,
+a quiet net: the layout tool's glitch report counts logic glitches for energy
+and refuses the coupling term, and its library report only prints the
+libraries' noise tables. So noise failures on quiet nets (resets,
 enables, the memories' inputs) are not measured; only delay is. The top reads
 the slices by their timing views, so crosstalk inside a slice counts only in
-the slice's own sessions. TT was not read. The coupled reading is laypnr's
+the slice's own sessions. TT was not read. The coupled reading is the layout tool's
 model of crosstalk, which no sign-off check confirms; about a fifth of it
 depends on the tool's fitted terms (above).

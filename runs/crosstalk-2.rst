@@ -6,8 +6,8 @@ Run ``crosstalk-2`` is ``make crosstalk`` on four pairs of layouts, with
 parasitics before the constraints (in ``crosstalk-1`` the constraints came
 first and picked the port budgets' reference registers on unloaded clock
 nets, so the port paths read a few ps apart from the sign-off; the coupled
-losses of nets are the same). Each reading is laypnr's, one corner a session,
-plain (no crosstalk) and coupled (``set_signoff_aim -placed -coupling 2``),
+losses of nets are the same). Each reading is the layout tool's, one corner a session,
+plain (no crosstalk) and coupled (the hook ``coupling_reading``),
 as ``runs/crosstalk-1.rst`` describes. The layouts:
 
 - release 1.1 (``05113a2``), noise cures off;
@@ -15,8 +15,8 @@ as ``runs/crosstalk-1.rst`` describes. The layouts:
   (``5d76208``), built before ``6fe685f`` turned the cures off, and otherwise
   with release 1.1's flow but for placement's own buffering;
 - attempt B, repair on the coupled reading: a trial branch of ``dfe7613``
-  (before the per-corner hold margins) with ``set_signoff_aim -placed
-  -coupling 2`` in every stage of both levels and the noise cures on; its
+  (before the per-corner hold margins) with the coupled reading of the hook
+  ``coupling_reading`` in every stage of both levels and the noise cures on; its
   slice had the stock output port buffers, since the placement script of
   ``dfe7613`` had not yet taken the top's loads;
 - attempt C, double spacing: ``CROSSTALK_NDR_LENGTH 60`` at the top of

@@ -34,3 +34,31 @@ a clean clone of ``5e60e02`` with an empty build folder and an empty
 environment (``env -i``, ``PATH`` only). Synthesis and layout of both levels
 came out byte for byte as in the working tree (slice GDS ``66ae6bc3``, top
 GDS ``1769cc1f``, top netlist ``7e814c04``).
+
+Hand-off
+--------
+
+Run ``handoff-4`` is ``make handoff`` in the same checkout once its layouts
+were built, beside the sign-off (23 minutes). The model check compared the
+slice's three timing views with the routed slice's own timing: at most
+1.01 ps apart (``clock_to_max`` of ``bs_req_data[59]`` at slow), none of 616
+checks and 442 output arcs over 2 ps at any corner. The SDC check read each
+of the twelve hand-off SDC files with the hand-off's files alone and found
+0.00 ps of difference in worst setup and hold, overall and through every port,
+at every level, mode and corner.
+
+.. code-block:: text
+
+   level        mode   corner  setup flow  hand-off   diff  hold flow  hand-off   diff
+   hiz_slice    func   ss          47.70     47.70   0.00      17.90     17.90   0.00
+   hiz_slice    func   ff         339.88    339.88   0.00       6.02      6.02   0.00
+   hiz_cluster  func   ss          65.42     65.42   0.00      25.16     25.16   0.00
+   hiz_cluster  func   ff         263.41    263.41   0.00       5.14      5.14   0.00
+   SDC CHECK PASS
+
+CI
+--
+
+Run ``ci-6`` is ``.ci/run`` in another clean clone of ``5e60e02`` from an
+empty environment, beside ``make-signoff-6`` (load 17): nine steps passed in
+1,105 s, within the aim of 20 minutes.

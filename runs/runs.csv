@@ -153,3 +153,8 @@ rel11-build-1,05113a2,both,release 1.1 rebuilt from its commit,,,,,,,
 record-slice-3,ce97e55,hiz_slice,whole sign-off with --record,0.055,,0.005,0,0,4075.9,24027
 record-cluster-3,ce97e55,hiz_cluster,whole sign-off with --record,0.069,,0.002,0,0,4049.7,23588
 summary-figures-4,ce97e55,both,IR per rail and Vt mix,,,,,,,
+crosstalk-3,ce97e55,both,coupled reading of release 1.2 (top -0.197 setup; slice -0.122),,,,,,,
+power-ratios-8,ce97e55,both,power ratios on release 1.2 (33.62 mW),,,,,,,
+clock-latency-7,ce97e55,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
+ci-6,5e60e02,both,CI beside make-signoff-6 (1105 s),,,,,,,
+handoff-4,5e60e02,both,hand-off with model check and SDC check,,,,,,,

@@ -1,7 +1,7 @@
 # crosstalk of a routed level at one corner: the routed wires read with and without
 # what switching neighbours do (the hook coupling_reading), in one session, one
 # corner's libraries and the constraints read once, as sign-off times a corner.
-# usage: laypnr -exit scripts/crosstalk.tcl, with the flow's environment (FLOW_DIR, DESIGN,
+# usage: $(PNR) -exit scripts/crosstalk.tcl, with the flow's environment (FLOW_DIR, DESIGN,
 # BUILD_DIR, PLATFORM_DIR, PNR_HOOKS, SLICE_*) and CORNER (slow or fast), ODB_FILE, SDC_FILE,
 # SPEF_FILE and OUT_DIR; writes OUT_DIR/report.txt, nets.csv, endpoints.csv and paths.rpt
 source $::env(FLOW_DIR)/common.tcl
@@ -23,12 +23,10 @@ if {[info commands coupling_reading] eq ""} {
 # reference register by its clock arrival
 read_spef -keep_capacitive_coupling $::env(SPEF_FILE)
 setup_built_timing $::env(SDC_FILE)
-sta::redirect_string_begin
-report_net_couplings -digits 2
-set couplings [sta::redirect_string_end]
-if {![regexp {Wires have ([0-9.]+) fF, coupled ([0-9.]+)} $couplings -> wire_ff coupled_ff]} {
-  error "no summary in report_net_couplings: $couplings"
+if {[info commands coupling_capacitance] eq ""} {
+  error "the hooks $::env(PNR_HOOKS) have no proc coupling_capacitance"
 }
+lassign [coupling_capacitance] wire_ff coupled_ff
 if {$coupled_ff <= 0.0} {
   error "$::env(SPEF_FILE) has no coupling capacitance, so the coupled reading would equal the plain one"
 }
