@@ -33,7 +33,35 @@ Run ``make-signoff-6`` is ``make signoff SIGNOFF_CORES=14`` as one command in
 a clean clone of ``5e60e02`` with an empty build folder and an empty
 environment (``env -i``, ``PATH`` only). Synthesis and layout of both levels
 came out byte for byte as in the working tree (slice GDS ``66ae6bc3``, top
-GDS ``1769cc1f``, top netlist ``7e814c04``).
+GDS ``1769cc1f``, top netlist ``7e814c04``). It started at 00:27; CI
+(``ci-6``) and ``make handoff`` (``handoff-4``) ran beside it, and from
+01:13 the slice's release run, from 01:50 the top's.
+
+.. code-block:: text
+
+   signoff run signoff/hiz_slice.toml -j 14
+   PASS  bench        15 of 15 items passed, 560 s
+   PASS  rtl          6 of 6 items passed, 753 s
+   PASS  drc          3 of 3 items passed, 943 s
+   PASS  gatesim      24 of 24 items passed, 1218 s
+   PASS  mutants      2 of 2 items passed, 1270 s
+   PASS  ir           2 of 2 items passed, 1421 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/hiz_cluster.toml -j 14
+   PASS  bench        16 of 16 items passed, 459 s
+   PASS  rtl          6 of 6 items passed, 578 s
+   PASS  gatesim      24 of 24 items passed, 806 s
+   PASS  ir           2 of 2 items passed, 1555 s
+   PASS  mutants      2 of 2 items passed, 1965 s
+   PASS  drc          3 of 3 items passed, 2109 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS hiz_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every check passed, and the record check found every main figure within 2%
+of ``record-slice-3`` and ``record-cluster-3``.
 
 Hand-off
 --------
@@ -62,3 +90,26 @@ CI
 Run ``ci-6`` is ``.ci/run`` in another clean clone of ``5e60e02`` from an
 empty environment, beside ``make-signoff-6`` (load 17): nine steps passed in
 1,105 s, within the aim of 20 minutes.
+
+Release runs
+------------
+
+The release runs are ``signoff run signoff/NAME.toml --release`` in the same
+checkout, each with an output folder of its own (``--out
+build/signoff/release-slice`` and ``release-cluster``), so that
+``make-signoff-6``'s reports stayed in place. The slice's run
+(``release-slice-3``, 6 cores) ran from 01:13 to 01:59 beside the top's
+sign-off, the top's (``release-cluster-4``, 6 cores) from 01:50 beside the own
+checks.
+
+.. code-block:: text
+
+   signoff run signoff/hiz_slice.toml --release -j 6 --out build/signoff/release-slice
+   PASS  rtl          6 of 6 items passed, 1033 s
+   PASS  bench        15 of 15 items passed, 2200 s
+   PASS  gatesim      24 of 24 items passed, 2654 s
+   PASS  ir           2 of 2 items passed, 2654 s
+   PASS  drc          3 of 3 items passed, 2654 s
+   PASS  mutants      2 of 2 items passed, 2773 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
