@@ -9,9 +9,11 @@ carries no signals. It contains four placed copies of the hardened partition
 The figures below are taken from the routed layouts of release 1.2 (slice GDS
 ``66ae6bc3``, top GDS ``1769cc1f``) and from the sign-off runs on them
 (``record-slice-3``, ``record-cluster-3``), except where another run is named.
-The clock balance by corner and flat timing were not measured again on these
-layouts; their figures are release 1.1's (``clock-latency-5``,
-``flat-timing-11``).
+The clock balance by corner quoted under Insertion delay is release 1.1's
+(``clock-latency-5``); on these layouts ``clock-latency-7`` gives the top's
+``clk`` registers 2.0, 1.8 and 0.1 ps before the slices' registers and the
+``axi_clk`` registers 4.1 ps before and 1.1 and 5.5 ps after them at SS, TT
+and FF.
 
 Clocks
 ------
@@ -269,8 +271,9 @@ port registers gains or loses that difference from its budget. In
 ``record-cluster-3`` the 1,714 ``clk`` port registers lie within 15.8, 12.3
 and 11.8 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps), and
 the 89 ``axi_clk`` port registers within 3.6, 3.2 and 3.2 ps. In flat
-timing (``flat-timing-11``) the port paths meet setup by 0.202 ns and hold by
-0.001 ns at SS, and setup by 0.257 ns and hold by 0.001 ns at FF.
+timing (``flat-timing-12``, in ``make-signoff-6``) the port paths meet setup
+by 0.254 ns and hold by 0.028 ns at SS, and setup by 0.262 ns and hold by
+0.002 ns at FF.
 The hand-off's constraints give each corner's reference register by name, one
 SDC for each mode and corner, since the register nearest the mean differs
 between corners.

@@ -113,3 +113,15 @@ checks.
    PASS  mutants      2 of 2 items passed, 2773 s
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks
+----------
+
+``make-signoff-6`` then ran the own checks in the same checkout. Scan shift
+(``scan-shift-5``): every chain shifts, 8 chains and 5,481 flops in the slice
+and 42 chains and 28,503 flops at the top. Flat timing (``flat-timing-12``,
+both netlists with their parasitics): SS setup +0.048 ns and hold +0.018 ns,
+ports +0.254 and +0.028 ns; FF setup +0.452 ns and hold +0.006 ns, ports
++0.262 and +0.002 ns. The top's slice views lie within 4.9 ps (SS) and 3.4 ps
+(FF) of flat timing on the optimistic side (5.2 and 1.4 ps on the
+pessimistic).
