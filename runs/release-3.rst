@@ -125,3 +125,20 @@ ports +0.254 and +0.028 ns; FF setup +0.452 ns and hold +0.006 ns, ports
 +0.262 and +0.002 ns. The top's slice views lie within 4.9 ps (SS) and 3.4 ps
 (FF) of flat timing on the optimistic side (5.2 and 1.4 ps on the
 pessimistic).
+
+.. code-block:: text
+
+   signoff run signoff/hiz_cluster.toml --release -j 6 --out build/signoff/release-cluster
+   PASS  rtl          6 of 6 items passed, 732 s
+   PASS  routing      6 of 6 items passed, 860 s
+   PASS  bench        16 of 16 items passed, 987 s
+   PASS  ir           2 of 2 items passed, 1040 s
+   PASS  gatesim      24 of 24 items passed, 1245 s
+   PASS  drc          3 of 3 items passed, 2299 s
+   PASS  mutants      2 of 2 items passed, 2393 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS hiz_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs passed every check with the figures of ``make-signoff-6``.
+The pending list is empty, so nothing is open under the release bars.

@@ -158,8 +158,8 @@ power-ratios-8,ce97e55,both,power ratios on release 1.2 (33.62 mW),,,,,,,
 clock-latency-7,ce97e55,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
 ci-6,5e60e02,both,CI beside make-signoff-6 (1105 s),,,,,,,
 handoff-4,5e60e02,both,hand-off with model check and SDC check,,,,,,,
-record-slice-3-restore,ce97e55,hiz_slice,slice rows of runs/signoff.csv written back from record-slice-3's report,,,,,,,
 make-signoff-6,5e60e02,both,make signoff from a clean checkout,0.069,,0.002,0,0,4049.7,23588
 scan-shift-5,5e60e02,both,scan chains shift on the routed netlists,,,,,,,
 flat-timing-12,5e60e02,both,flat timing across the hierarchy at SS and FF,0.048,,0.006,,,,
 release-slice-3,5e60e02,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
+release-cluster-4,5e60e02,hiz_cluster,whole sign-off --release,0.069,,0.002,0,0,4049.7,23588
