@@ -124,7 +124,12 @@ both netlists with their parasitics): SS setup +0.048 ns and hold +0.018 ns,
 ports +0.254 and +0.028 ns; FF setup +0.452 ns and hold +0.006 ns, ports
 +0.262 and +0.002 ns. The top's slice views lie within 4.9 ps (SS) and 3.4 ps
 (FF) of flat timing on the optimistic side (5.2 and 1.4 ps on the
-pessimistic).
+pessimistic). Power ratios (``power-ratios-9``): 33.621 mW of standard cells
+at full load, as ``power-ratios-8`` in the working tree; idle 2.3%, quarter
+load 29.5% (33.3% of standard cells), no macro enabled in 1,500 idle clocks.
+The four-state check passed (``xcheck``: no unknown control output in 448
+clocks after reset). ``make-signoff-6`` ended with exit status 0 after
+137 minutes.
 
 .. code-block:: text
 

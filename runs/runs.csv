@@ -163,3 +163,4 @@ scan-shift-5,5e60e02,both,scan chains shift on the routed netlists,,,,,,,
 flat-timing-12,5e60e02,both,flat timing across the hierarchy at SS and FF,0.048,,0.006,,,,
 release-slice-3,5e60e02,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
 release-cluster-4,5e60e02,hiz_cluster,whole sign-off --release,0.069,,0.002,0,0,4049.7,23588
+power-ratios-9,5e60e02,both,power ratios in make-signoff-6 (33.62 mW),,,,,,,
