@@ -208,6 +208,7 @@ module hiz_cluster
     .cpl_in_valid (cpl_in_valid),
     .cpl_in_data  (cpl_in_data),
     .amb_captured (amb_capture_valid),
+    .cpl_dropped  (error_capture),
     .route_next   (route_next),
     .cpl_valid    (route_valid),
     .cpl_data     (route_data),

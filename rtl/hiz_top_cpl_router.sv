@@ -7,6 +7,7 @@ module hiz_top_cpl_router
   input  logic                  cpl_in_valid,
   input  cpl_t                  cpl_in_data,
   input  logic [SLICES-1:0]     amb_captured,
+  input  logic [SLICES-1:0]     cpl_dropped,
 
   output logic [SLICES-1:0]     route_next,
   output logic [SLICES-1:0]     cpl_valid,
@@ -45,15 +46,18 @@ module hiz_top_cpl_router
     end
   end
 
-  // ambiguous quads still owed a completion
+  // Ambiguous quads still owed a completion: up by each quad that leaves, down by each
+  // completion routed to the slice, and up again by each completion that the slice
+  // reports dropped (no entry), which was counted down when it was routed. The count
+  // is modulo 2^10 and dips below 0 between a stray completion's routing and its
+  // report, so rmw_idle is true only at exactly 0.
   always_ff @(posedge gclk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!core_rst_n) begin
         outstanding[s] <= '0;
-      end else if (amb_captured[s] && !route_next[s]) begin
-        outstanding[s] <= outstanding[s] + 10'd1;
-      end else if (!amb_captured[s] && route_next[s] && outstanding[s] != '0) begin
-        outstanding[s] <= outstanding[s] - 10'd1;
+      end else begin
+        outstanding[s] <= outstanding[s] + 10'(amb_captured[s]) + 10'(cpl_dropped[s])
+                        - 10'(route_next[s]);
       end
     end
   end

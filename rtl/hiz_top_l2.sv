@@ -1,6 +1,8 @@
 module hiz_top_l2
   import hiz_pkg::*;
-(
+#(
+  parameter int FILLS = 4
+) (
   input  logic              clk,
   input  logic              gclk,
   input  logic              rst_n,
@@ -35,10 +37,14 @@ module hiz_top_l2
   logic            beat_sent;
   logic            read_sent;
   logic [2:0]      reads_out;
-  logic            fill_in_valid;
-  logic            fill_in_next;
   logic            fill_capture;
+  logic            fill_keep;
   logic            fill_leave;
+  logic [115:0]    fills [FILLS];
+  logic [1:0]      fill_write;
+  logic [1:0]      fill_read;
+  logic [2:0]      fill_count;
+  logic [1:0]      fill_drops;
 
   // request beats, in order, straight into the port register
   assign out_free = !out_valid || l2_req_ready;
@@ -65,30 +71,46 @@ module hiz_top_l2
     end
   end
 
-  // fill input register, ungated
+  // Fill queue, ungated, one entry for each read that may be outstanding, so that a fill
+  // is taken at every edge whatever the backing store and the request channel do. A
+  // fill is kept if a read taken by L2 has no fill yet (reads_out counts reads that
+  // the backing store has not filled, fill_count the fills it has not taken);
+  // otherwise it is dropped and counted, one drop at each root clock tick. Kept fills
+  // never exceed the reads outstanding, so the queue is never full when a kept fill
+  // arrives, and l2_fill_ready is low only in a reset.
   assign fill_capture = l2_fill_valid && l2_fill_ready && rst_n;
-  assign fill_leave = root_tick && fill_in_valid && (fill_take || fill_error);
-  assign fill_in_next = fill_capture || (fill_in_valid && !fill_leave);
+  assign fill_keep = fill_capture && reads_out != 3'(fill_count);
+  assign fill_leave = root_tick && fill_count != '0 && fill_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !core_rst_n) begin
-      fill_in_valid <= 1'b0;
       l2_fill_ready <= 1'b0;
+      fill_write <= '0;
+      fill_read <= '0;
+      fill_count <= '0;
+      fill_drops <= '0;
     end else begin
-      fill_in_valid <= fill_in_next;
-      l2_fill_ready <= !fill_in_next;
+      l2_fill_ready <= 1'b1;
+      if (fill_keep) begin
+        fill_write <= fill_write + 2'd1;
+      end
+      if (fill_leave) begin
+        fill_read <= fill_read + 2'd1;
+      end
+      fill_count <= fill_count + 3'(fill_keep) - 3'(fill_leave);
+      fill_drops <= fill_drops + 2'(fill_capture && !fill_keep) - 2'(root_tick && fill_drops != '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_capture) begin
-      fill_data <= l2_fill_data[115:0];
+    if (fill_keep) begin
+      fills[fill_write] <= l2_fill_data[115:0];
     end
   end
 
-  // reads taken by L2 and not yet filled
-  assign fill_valid = fill_in_valid && reads_out != '0;
-  assign fill_error = fill_in_valid && reads_out == '0;
+  assign fill_valid = fill_count != '0;
+  assign fill_data = fills[fill_read];
+  assign fill_error = fill_drops != '0;
 
   always_ff @(posedge gclk) begin
     if (!core_rst_n) begin
@@ -98,12 +120,19 @@ module hiz_top_l2
     end
   end
 
-  assign busy = out_valid || fill_in_valid;
+  assign busy = out_valid || fill_count != '0 || fill_drops != '0;
   assign reads_idle = reads_out == '0;
 
   always_ff @(posedge gclk) begin
     if (core_rst_n) begin
       assert (!(read_sent && reads_out == 3'd4));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && core_rst_n) begin
+      assert (!(fill_keep && fill_count == 3'(FILLS)));
+      assert (!(fill_capture && !fill_keep && fill_drops == 2'd3));
     end
   end
 

@@ -34,13 +34,19 @@ module hiz_top_outputs
   logic [SLICES-1:0]   amb_repeat_valid;
   logic [QUAD_W-1:0]   amb_repeat_data [SLICES];
   logic [4:0]          credits [SLICES];
+  logic [SLICES-1:0]   amb_departed;
+  logic [5:0]          credits_held [SLICES];
 
-  // a slice port holds its value until the slice clock ticks again
+  // A slice port holds its value until the slice clock ticks again. credit_in is one
+  // clock behind the port, and the counter has by then counted the departures of that
+  // port clock and the next (amb_departed and amb_valid); the lane held all its credits
+  // at the port if the counter with those two added back is full.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       result_captured[s] = slice_result_valid[s] && slice_tick[s];
       amb_captured[s] = slice_amb_valid[s] && slice_tick[s];
-      credit_dropped[s] = credit_in[s] && credits[s] == 5'(CREDITS);
+      credits_held[s] = 6'(credits[s]) + 6'(amb_valid[s]) + 6'(amb_departed[s]);
+      credit_dropped[s] = credit_in[s] && credits_held[s] == 6'(CREDITS);
       credit_next[s] = credit_in[s] && !credit_dropped[s];
     end
   end
@@ -56,6 +62,7 @@ module hiz_top_outputs
       amb_repeat_valid <= '0;
       result_valid <= '0;
       amb_valid <= '0;
+      amb_departed <= '0;
       credit_valid <= '0;
     end else begin
       result_capture_valid <= result_captured;
@@ -64,6 +71,7 @@ module hiz_top_outputs
       amb_repeat_valid <= amb_capture_valid;
       result_valid <= result_repeat_valid;
       amb_valid <= amb_repeat_valid;
+      amb_departed <= amb_valid;
       credit_valid <= credit_next;
     end
   end
@@ -113,6 +121,7 @@ module hiz_top_outputs
   end
 
   assign busy = (|result_capture_valid) || (|amb_capture_valid) || (|result_repeat_valid)
-             || (|amb_repeat_valid) || (|result_valid) || (|amb_valid) || (|credit_valid);
+             || (|amb_repeat_valid) || (|result_valid) || (|amb_valid) || (|amb_departed)
+             || (|credit_valid);
 
 endmodule
