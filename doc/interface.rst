@@ -422,10 +422,13 @@ AXI4-Lite
 
 The slave follows AXI4-Lite without the protection signals. Addresses are byte
 addresses, and bits [1:0] are ignored. The slave serves one access at a time and
-takes a write's address and data in the same clock. When a write (both
-``s_axi_awvalid`` and ``s_axi_wvalid``) and a read are both waiting, the write is
-taken first. Accesses take effect in the order in which they are taken, and a
-read returns the register's value after every earlier write.
+takes a write's address and data in the same clock. The slave chooses at an
+``s_axi_aclk`` edge at which it is free and raises the chosen channel's ready for
+the next edge. When a write (both ``s_axi_awvalid`` and ``s_axi_wvalid``) and a
+read both wait at that edge, the write is chosen. Accesses take effect in the
+order in which they are taken, and a read returns the register's value after
+every earlier write. Each access takes effect, and a read samples its register,
+in one core clock between the edge that takes it and its response.
 
 ``s_axi_wstrb`` is honoured. A byte whose strobe is 0 keeps its value, and a
 command or write-one-to-clear bit acts only when its byte's strobe is set. Each
@@ -774,8 +777,9 @@ Where requests meet
        decided before it use the entry, quads decided after it see the retired
        metadata, and no update is lost
    * - An AXI write and read of one register
-     - If both wait in the same clock the write is taken first and the read
-       returns the written value. Otherwise they take effect in the order taken
+     - If both wait at the edge at which the slave chooses, the write is taken
+       first and the read returns the written value. Otherwise they take effect
+       in the order taken
    * - A draw-state write with quads in flight
      - With the bank's busy flag clear, as software must ensure, no quad in
        flight names the bank, and every quad taken after the write's response
@@ -823,11 +827,12 @@ low, and edge H the first that samples it high again.
        (back to 16), every register and every counter return to their reset
        state
    * - AXI slave
-     - While the core domain is in reset, ``s_axi_awready``, ``s_axi_wready``
-       and ``s_axi_arready`` are low. An access taken before and not yet
-       answered is answered with SLVERR (read data 0), and after the reset no
-       register shows its effect. The slave takes accesses again once the core
-       domain has left reset, without waiting for the clears
+     - From the first ``s_axi_aclk`` edge at or after edge R until the core
+       domain has left reset, ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` are low. An access taken before that edge, or at it,
+       and not yet answered is answered with SLVERR (read data 0), and after
+       the reset no register shows its effect. The slave takes accesses again
+       once the core domain has left reset, without waiting for the clears
 
 .. list-table::
    :header-rows: 1

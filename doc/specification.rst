@@ -877,7 +877,7 @@ enabled in an idle cycle.
        registers take the slice's outputs.
    * - Slice s
      - I0 or the crossbar register holds a quad for slice s, the captured
-       ``status_busy`` of slice s is high, from one clock before any
+       ``status_busy`` of slice s is high, from one clock before any quad,
        completion, credit, fill or ``cfg_`` delivery to slice s, and for 4
        clocks after any such delivery
    * - Root and slices
