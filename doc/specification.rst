@@ -661,10 +661,13 @@ and its result leave in the same clock.
 
 The top keeps a filter counter per lane, 16 after reset, lowered when an
 ambiguous quad enters the east output register and raised by a credit. A credit
-that arrives while the counter is already 16 (before that clock's departure is
-counted) has no quad to match. It is dropped, counted in ``ERR_CREDIT`` and
-flagged in ``ERROR``, and is not forwarded, so a slice never holds more than 16
-credits.
+that arrives while the lane holds all 16 credits (a quad leaving in that clock
+not yet counted) has no quad to match. It is dropped, counted in ``ERR_CREDIT``
+and flagged in ``ERROR``, and is not forwarded, so a slice never holds more than
+16 credits. The filter sees a credit in the east input register, one clock after
+the port, when the counter has already counted the departures of the port's
+clock and the clock after it. Those two departures, held in ``amb_valid`` and a
+copy of it one clock later, are added back before the comparison with 16.
 
 Completion router
 ~~~~~~~~~~~~~~~~~
@@ -755,8 +758,13 @@ L2 port
 
 The L2 port sends read headers, and write headers each followed by its data
 beat, on one 128-bit channel, and takes fills on another. Up to four reads are
-outstanding, and fills return in request order. A fill with no read outstanding
-is dropped, counted in ``ERR_FILL`` and flagged in ``ERROR``.
+outstanding, and fills return in request order. Fills enter a queue of four
+entries on the ungated clock, one for each read that can be outstanding, and the
+backing store takes them from it when its sequencer is idle. A fill is kept if a
+read taken by L2 has no fill yet, and otherwise is dropped, counted in
+``ERR_FILL`` and flagged in ``ERROR``. A kept fill therefore always finds an
+entry, and ``l2_fill_ready`` is low only in a reset, so the fill channel never
+waits on the backing store or on the request channel.
 
 Registers and draw state
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,7 +793,10 @@ outstanding), every pending table is empty with nothing left to retire, and the
 post-reset clears have ended. The top knows that the pending tables are empty
 from its own count of ambiguous quads that have had no completion, and that
 nothing is left to retire from the slices' busy flags, since a flagged entry
-keeps its slice busy. Each slice then runs its flush walk, the backing
+keeps its slice busy. The count of a slice is raised by each ambiguous quad that
+leaves it and lowered by each completion routed to it. A completion that the
+slice drops as having no entry is added back when the slice reports it, so a
+stray completion never cancels one that is owed. Each slice then runs its flush walk, the backing
 store serves the evictions, then writes every valid dirty pair to L2 (half mask
 11) and invalidates every entry, and ``flush_done`` is set once the last L2 beat
 has been taken. Completions, credits and register accesses are served
