@@ -115,7 +115,7 @@ run (``+test=NAME``) or the flow step that covers the case.
      - The top's flops in three chains gave chains more than twice as long as
        a slice's.
      - minor
-     - The top has 10 chains, none longer than a slice's, and the ``axi_clk``
+     - The top has 11 chains, none longer than a slice's, and the ``axi_clk``
        flops join one behind a lockup latch.
      - scan shift simulation, floorplan and scan check
    * - SR-1

@@ -184,11 +184,11 @@ between 0.78 and 106.86 um from the south edge, and the slices start at
      - Layer
      - Content
    * - West
-     - 648
+     - 650
      - M4
      - quad input (453), AXI4-Lite with ``s_axi_aclk`` and ``s_axi_aresetn``
        (108), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
-       ``scan_out`` (84)
+       ``scan_out`` (86)
    * - East
      - 621
      - M4
@@ -291,8 +291,8 @@ Scan
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift. While
 ``test_mode`` is 1 every macro wrapper returns its registered write data, and
 while ``scan_en`` is 1 every clock gate is open. ``scan_in`` and ``scan_out``
-are 42 bits wide. ``scan_in[8s + c]`` and ``scan_out[8s + c]`` are chain c of
-slice s, and bits 41 to 32 are the top's own chains.
+are 43 bits wide. ``scan_in[8s + c]`` and ``scan_out[8s + c]`` are chain c of
+slice s, and bits 42 to 32 are the top's own chains.
 
 .. list-table::
    :header-rows: 1

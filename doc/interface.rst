@@ -902,6 +902,6 @@ Scan
 Scan ports are used only in test. In functional mode ``scan_en`` and
 ``test_mode`` are 0. In shift mode both are 1 and both clocks run at 100 MHz.
 ``scan_in[8s + c]`` and ``scan_out[8s + c]`` are chain c of slice s, for s = 0
-to 3 and c = 0 to 7, and ``scan_in[41:32]`` and ``scan_out[41:32]`` are the
-top's 10 chains. In the RTL every ``scan_out`` bit is 0, and the chains are
+to 3 and c = 0 to 7, and ``scan_in[42:32]`` and ``scan_out[42:32]`` are the
+top's 11 chains. In the RTL every ``scan_out`` bit is 0, and the chains are
 connected by the flow.

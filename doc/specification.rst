@@ -951,7 +951,7 @@ Test
 The design is full scan. Flip-flops are swapped for scan flip-flops after the
 floorplan and stitched by location after the first global placement. Each slice
 has 8 chains whose lengths differ by at most one flop. The top's own flip-flops
-form 10 chains, each no longer than a slice chain, and the ``axi_clk`` flops join
+form 11 chains, each no longer than a slice chain, and the ``axi_clk`` flops join
 one of them behind a lockup latch. The resets are synchronous, so scan flops
 without reset pins serve throughout.
 

@@ -11,7 +11,7 @@ package hiz_pkg;
   localparam int CFG_ADDR_W = 4;
   localparam int SLICES = 4;
   localparam int SLICE_CHAINS = 8;
-  localparam int TOP_CHAINS = 10;
+  localparam int TOP_CHAINS = 11;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
   localparam int CREDITS = 16;
   localparam int AXI_ADDR_W = 12;
