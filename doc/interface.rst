@@ -412,9 +412,9 @@ as it needs. Writes have no response.
 
 A fill transfers at an edge at which ``l2_fill_valid`` and ``l2_fill_ready`` are
 both high, and the L2 partner holds the fill until then. ``l2_fill_ready`` is
-low during a core reset and may be low for a clock after a fill is taken. The
-cluster has at most four reads outstanding, and each fill answers the oldest
-one. A fill that arrives with no read outstanding is dropped, counted in
+high except during a core reset (Resets), so a fill is taken at the first edge
+at which it is offered, whatever happens on ``l2_req``. The cluster has at most
+four reads outstanding, and each fill answers the oldest one. A fill that arrives with no read outstanding is dropped, counted in
 ``ERR_FILL`` and flagged in ``ERROR[1]``.
 
 AXI4-Lite
