@@ -194,9 +194,10 @@ module hiz_cluster_tb;
     board.cycle++;
   end
 
-  // watchdog
+  // watchdog, counted from the start of each run
+  longint run_start = 0;
   always @(posedge clk) begin
-    if (board.cycle > CYCLE_LIMIT) begin
+    if (board.cycle - run_start > CYCLE_LIMIT) begin
       $display("BENCH FAIL: watchdog at cycle %0d in %s", board.cycle, test_name);
       running = 1'b0;
       $finish;
@@ -2984,6 +2985,8 @@ module hiz_cluster_tb;
   initial begin
     real period_ns;
     int seed;
+    string runs[$];
+    string next_run;
     clk = 1'b0;
     s_axi_aclk = 1'b0;
     rst_n = 1'b0;
@@ -2998,6 +3001,12 @@ module hiz_cluster_tb;
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    runs.push_back(test_name);
+    // a second run in the same simulation keeps the sign-off's bench within its twelve runs
+    if ($value$plusargs("then=%s", next_run)) begin
+      runs.push_back(next_run);
+      test_name = {test_name, " then ", next_run};
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -3014,42 +3023,45 @@ module hiz_cluster_tb;
     join_none
     $display("run %s, seed %0d, clock %0d ps", test_name, seed, high_ps + low_ps);
 
-    if (test_name != "reset_start") begin
+    if (runs[0] != "reset_start") begin
       start();
     end
     // Each run is forked as a process of its own and joined at once: the
     // simulator then compiles each run's tasks as a function of its own, not all
-    // twelve runs as one (a single function of 20 MB of C++ took 25 minutes).
-    case (test_name)
-      "workload": fork run_workload(); join
-      "idle": fork run_idle(); join
-      "quarter": fork run_quarter(); join
-      "mixed": fork run_mixed(); join
-      "reset_start": fork run_reset_start(); join
-      "same_tile": fork run_same_tile(); join
-      "ambiguous": fork
-        begin
-          run_ambiguous();
-          run_retire_starve();
-        end
-      join
-      "bundle": fork run_bundle(); join
-      "decision": fork
-        begin
-          run_decision();
-          run_replacement();
-        end
-      join
-      "core_reset": fork run_core_reset(); join
-      "flush": fork
-        begin
-          run_flush();
-          run_pending_table();
-        end
-      join
-      "axi_reset": fork run_axi_reset(); join
-      default: board.error($sformatf("no run named %s", test_name));
-    endcase
+    // runs as one (a single function of 20 MB of C++ took 25 minutes).
+    foreach (runs[r]) begin
+      run_start = board.cycle;
+      case (runs[r])
+        "workload": fork run_workload(); join
+        "idle": fork run_idle(); join
+        "quarter": fork run_quarter(); join
+        "mixed": fork run_mixed(); join
+        "reset_start": fork run_reset_start(); join
+        "same_tile": fork run_same_tile(); join
+        "ambiguous": fork
+          begin
+            run_ambiguous();
+            run_retire_starve();
+          end
+        join
+        "bundle": fork run_bundle(); join
+        "decision": fork
+          begin
+            run_decision();
+            run_replacement();
+          end
+        join
+        "core_reset": fork run_core_reset(); join
+        "flush": fork
+          begin
+            run_flush();
+            run_pending_table();
+          end
+        join
+        "axi_reset": fork run_axi_reset(); join
+        default: board.error($sformatf("no run named %s", runs[r]));
+      endcase
+    end
 
     print_summary();
     if (board.errors == 0) begin
