@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=idle",
       "+test=quarter",
-      "+test=mixed",
+      "+test=mixed +then=l2_fill",
       "+test=reset_start",
       "+test=same_tile",
       "+test=ambiguous",

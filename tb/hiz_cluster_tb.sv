@@ -220,6 +220,51 @@ module hiz_cluster_tb;
     end
   end
 
+  // l2_fill_ready may be low from edge R to edge H + 1 and in the clock after a fill is taken
+  int     edges_since_reset = 0;
+  int     clocks_since_fill = 1000;
+  longint fills_taken = 0;
+  longint fill_ready_faults = 0;
+  longint requests_held = 0;
+  longint fills_past_request = 0;
+  always @(posedge clk) begin
+    if (!l2_fill_ready && edges_since_reset > 2 && clocks_since_fill != 1) begin
+      fill_ready_faults++;
+      if (fill_ready_faults <= 4) begin
+        board.error((clocks_since_fill > 100) ? "l2_fill_ready low outside a core reset with no fill taken lately"
+                    : $sformatf("l2_fill_ready low %0d clocks after a fill was taken", clocks_since_fill));
+      end
+    end
+    if (l2_fill_valid && l2_fill_ready && rst_n) begin
+      clocks_since_fill = 1;
+      fills_taken++;
+      fills_past_request += l2_req_valid && !l2_req_ready;
+    end else if (clocks_since_fill < 1000) begin
+      clocks_since_fill++;
+    end
+    requests_held += l2_req_valid && !l2_req_ready && l2_fill_valid;
+    edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
+  end
+
+  // A run may arm this watchdog, so that a cluster that stops answering ends the run at once.
+  int     stall_limit = 0;
+  int     stalled = 0;
+  longint results_before = 0;
+  always @(posedge clk) begin
+    if (stall_limit == 0 || board.in_flight == 0 || u_shader.results_seen != results_before) begin
+      stalled = 0;
+    end else begin
+      stalled++;
+    end
+    results_before = u_shader.results_seen;
+    if (stall_limit != 0 && stalled >= stall_limit) begin
+      $display("BENCH FAIL: no result for %0d clocks with %0d quads in flight in %s (l2_req %b/%b, l2_fill %b/%b)",
+               stalled, board.in_flight, test_name, l2_req_valid, l2_req_ready, l2_fill_valid, l2_fill_ready);
+      running = 1'b0;
+      $finish;
+    end
+  end
+
   int core_reset_axi_edges = 0;
   int axi_reset_edges = 0;
   always @(posedge s_axi_aclk) begin
@@ -646,6 +691,8 @@ module hiz_cluster_tb;
              traffic.anchor_skips, traffic.exponent_quads, traffic.steep_quads);
     $display("summary: L2 %0d reads (at most %0d outstanding), %0d writes; RMW unit %0d quads taken, %0d completions",
              u_l2.reads, u_l2.max_outstanding, u_l2.writes, u_rmw.taken, u_rmw.completed);
+    $display("summary: L2 %0d fills taken, l2_fill_ready low against its rule in %0d clocks", fills_taken,
+             fill_ready_faults);
     $display("FIGURE cycles %0d", board.cycle);
   endtask
 
@@ -2982,6 +3029,112 @@ module hiz_cluster_tb;
     finish_checks();
   endtask
 
+  // partners as after reset, for a run that follows another in one simulation
+  function automatic void partner_defaults();
+    u_l2.ready_percent = 100;
+    u_l2.fill_min = 6;
+    u_l2.fill_max = 20;
+    u_l2.fill_hold = 1'b0;
+    u_l2.ready_off_with_fill = 1'b0;
+    u_rmw.take_percent = 100;
+    u_rmw.take_hold = 1'b0;
+    u_rmw.cpl_hold = 1'b0;
+    u_rmw.cpl_budget = 0;
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 12;
+    u_rmw.parked.delete();
+    board.latency_check = 1'b1;
+  endfunction
+
+  // error counters at the start of a run, with ERROR cleared
+  task automatic error_counts(output logic [31:0] counts[3]);
+    reg_write(REG_ERROR, 32'h7);
+    reg_read(REG_ERR_CPL, counts[0]);
+    reg_read(REG_ERR_FILL, counts[1]);
+    reg_read(REG_ERR_CREDIT, counts[2]);
+  endtask
+
+  // L2 fill port: eight bundles of cold misses, one quad a slice, each fill 20 clocks after its header
+  task automatic cold_bundles();
+    longint reads;
+    u_l2.fill_min = 20;
+    u_l2.fill_max = 20;
+    u_l2.ready_percent = 100;
+    reads = u_l2.reads;
+    for (int k = 0; k < 8; k++) begin
+      bundle_t bundle;
+      bundle = '0;
+      for (int s = 0; s < 4; s++) begin
+        bundle.valid[s] = 1'b1;
+        bundle.lane[s] = pick_quad(traffic.slice_tile(s, 4 * k + s, 30), 1'b0);
+      end
+      u_quads.push(bundle);
+    end
+    drain();
+    if (u_l2.reads - reads != 32) begin
+      board.error($sformatf("%0d L2 reads for 32 cold misses", u_l2.reads - reads));
+    end
+  endtask
+
+  // Eight tiles of each slice share one cache set, and each backing-store index holds two of their
+  // pairs, so that dirty pairs are written back and written around while fills return. L2 keeps
+  // l2_req_ready low in every clock in which it offers a fill.
+  task automatic held_requests();
+    logic [19:0] pool[$];
+    longint writes;
+    longint partial;
+    longint held;
+    longint taken;
+    u_l2.ready_off_with_fill = 1'b1;
+    u_l2.fill_min = 1;
+    u_l2.fill_max = 6;
+    u_rmw.take_percent = 70;
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 30;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        pool.push_back(traffic.slice_tile(s, 3 + 16 * k, 5));
+      end
+    end
+    preload_pool(pool, 50);
+    writes = u_l2.writes;
+    partial = u_l2.partial_writes;
+    held = requests_held;
+    taken = fills_past_request;
+    for (int phase = 0; phase < 4; phase++) begin
+      set_bank(phase % 2, (phase < 2) ? traffic.depth_state(CMP_LESS, 1'b1) : traffic.any_state());
+      for (int i = 0; i < 60; i++) begin
+        bundle_t bundle;
+        bundle = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          bundle.valid[lane] = 1'b1;
+          bundle.lane[lane] = pick_quad(pool[$urandom_range(0, pool.size() - 1)], phase % 2);
+        end
+        wait_queue(4);
+        u_quads.push(bundle);
+      end
+    end
+    drain();
+    $display("held requests: %0d L2 writes (%0d of one half), %0d clocks with a beat behind a fill, %0d fills then",
+             u_l2.writes - writes, u_l2.partial_writes - partial, requests_held - held, fills_past_request - taken);
+    if (u_l2.writes - writes == u_l2.partial_writes - partial || u_l2.partial_writes == partial
+        || requests_held - held < 20) begin
+      board.error("the traffic did not write pairs back and around with beats held behind fills");
+    end
+  endtask
+
+  task automatic run_l2_fill();
+    logic [31:0] counts[3];
+    partner_defaults();
+    stall_limit = 3000;
+    error_counts(counts);
+    set_bank(0, traffic.depth_state(CMP_LESS, 1'b1));
+    cold_bundles();
+    held_requests();
+    finish_checks(1'b1, 3'd0, counts[0], counts[1], counts[2]);
+    stall_limit = 0;
+  endtask
+
   initial begin
     real period_ns;
     int seed;
@@ -3059,6 +3212,7 @@ module hiz_cluster_tb;
           end
         join
         "axi_reset": fork run_axi_reset(); join
+        "l2_fill": fork run_l2_fill(); join
         default: board.error($sformatf("no run named %s", runs[r]));
       endcase
     end

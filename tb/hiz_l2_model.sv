@@ -30,6 +30,8 @@ module hiz_l2_model
   int           fill_min;
   int           fill_max;
   bit           fill_hold;
+  bit           ready_off_with_fill;
+  bit           fill_offered;
   bit           reset_noise;
   logic [115:0] stray_fill[$];
   bit           stray_now = 1'b0;
@@ -49,6 +51,7 @@ module hiz_l2_model
     fill_min = 6;
     fill_max = 20;
     fill_hold = 1'b0;
+    ready_off_with_fill = 1'b0;
     reset_noise = 1'b0;
   end
 
@@ -199,17 +202,25 @@ module hiz_l2_model
 
       // next fill beat, in request order
       l2_req_ready <= $urandom_range(1, 100) <= ready_percent;
-      if (!(l2_fill_valid && !l2_fill_ready)) begin
+      fill_offered = l2_fill_valid && !l2_fill_ready;
+      if (!fill_offered) begin
         l2_fill_valid <= 1'b0;
         l2_fill_data <= '0;
         if (stray_fill.size() > 0 && read_data.size() == 0) begin
           stray_now = 1'b1;
+          fill_offered = 1'b1;
           l2_fill_valid <= 1'b1;
           l2_fill_data <= {12'd0, stray_fill.pop_front()};
         end else if (read_data.size() > 0 && read_due[0] <= board.cycle && !fill_hold) begin
+          fill_offered = 1'b1;
           l2_fill_valid <= 1'b1;
           l2_fill_data <= {12'd0, read_data[0]};
         end
+      end
+
+      // requests wait in every clock in which a fill is offered
+      if (ready_off_with_fill) begin
+        l2_req_ready <= !fill_offered;
       end
     end
   end
