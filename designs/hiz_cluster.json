@@ -81,7 +81,7 @@
       "+test=ambiguous",
       "+test=bundle",
       "+test=core_reset",
-      "+test=flush",
+      "+test=flush +then=stray_cpl",
       "+test=axi_reset",
       "+test=decision"
     ]

@@ -3135,6 +3135,162 @@ module hiz_cluster_tb;
     stall_limit = 0;
   endtask
 
+  // The walk may not start while the completion is held. Its first sign at the ports is an L2 beat,
+  // because the traffic before the flush request has settled.
+  task automatic flush_held(int length, logic [19:0] owed);
+    logic [31:0] status;
+    longint ends;
+    longint beats;
+    bit busy_seen;
+    ends = board.cycle + length;
+    beats = u_l2.reads + u_l2.writes;
+    busy_seen = 1'b0;
+    while (board.cycle < ends) begin
+      reg_read(REG_STATUS, status);
+      busy_seen |= status[1];
+      if (status[0] || status[3]) begin
+        board.error($sformatf("STATUS %02h during a flush with the completion of tile %05h held", status[5:0], owed));
+        break;
+      end
+    end
+    if (!busy_seen) begin
+      board.error("flush_busy never seen during a flush held by a completion");
+    end
+    if (u_l2.reads + u_l2.writes != beats) begin
+      board.error($sformatf("the flush sent %0d L2 requests with the completion of tile %05h held",
+                            u_l2.reads + u_l2.writes - beats, owed));
+    end
+  endtask
+
+  task automatic flush_end();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 4000) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (!status[0]) begin
+      board.error($sformatf("flush never finished (STATUS %02h)", status[5:0]));
+    end
+    foreach (board.tiles[key]) begin
+      board.check_flushed(key, u_l2.tile_meta(key));
+    end
+    board.forget_residency();
+  endtask
+
+  // Tile T of slice s has an accepted quad and then an ambiguous one whose completion the RMW unit
+  // holds. Completions for tiles of the same slice with no entry must be dropped without standing for
+  // T's, so that STATUS.idle stays 0 and a flush waits for T's completion. T's pair sits at
+  // backing-store index 0 or 64, among the first rows that a flush walk writes to L2.
+  task automatic stray_while_owed(int slice, int strays);
+    logic [19:0] owed;
+    logic [31:0] prior;
+    logic [31:0] value;
+    int sub;
+    int ambiguous;
+    owed = traffic.slice_tile(slice, 0, 8);
+    sub = $urandom_range(0, 15);
+    ambiguous = board.ambiguous[slice];
+    u_rmw.parked[owed] = 1'b1;
+    send(traffic.flat(owed, sub, 4'b0001, 24'h10_0000, 1'b1));
+    send(traffic.flat(owed, sub, 4'hf, 24'h80_0000, 1'b0));
+    settle();
+    if (board.ambiguous[slice] != ambiguous + 1) begin
+      board.error($sformatf("slice %0d: the quad meant to leave tile %05h owed was not ambiguous", slice, owed));
+    end
+
+    reg_read(REG_ERR_CPL, prior);
+    for (int i = 0; i < strays; i++) begin
+      cpl_t stray;
+      stray = '0;
+      stray.tile = traffic.slice_tile(slice, 57 + i % 2, 56 + i / 2);
+      stray.meta = board.clear_meta;
+      u_rmw.stray_cpl.push_back(stray);
+    end
+    clocks(30);
+    reg_read(REG_ERR_CPL, value);
+    if (value - prior != 32'(strays)) begin
+      board.error($sformatf("slice %0d: ERR_CPL rose by %0d for %0d completions with no entry", slice, value - prior,
+                            strays));
+    end
+    reg_expect(REG_ERROR, 32'h1);
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (value[3]) begin
+      board.error($sformatf("slice %0d: STATUS %02h shows idle with the completion of tile %05h owed", slice,
+                            value[5:0], owed));
+    end
+    reg_write(REG_ERROR, 32'h1);
+
+    // the flush waits for T's completion
+    reg_write(REG_CTRL, ctrl_value | 32'h1);
+    flush_held(2000, owed);
+    u_rmw.parked.delete(owed);
+    flush_end();
+    reg_expect(REG_ERR_CPL, prior + 32'(strays));
+    reg_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // completions with no entry for slices that owe nothing leave the count of owed completions at zero
+  task automatic stray_unowed();
+    logic [31:0] prior;
+    logic [31:0] value;
+    logic [19:0] keys[4];
+    reg_read(REG_ERR_CPL, prior);
+    for (int i = 0; i < 8; i++) begin
+      cpl_t stray;
+      stray = '0;
+      stray.tile = traffic.slice_tile(i % 4, 60 + i / 4, 57);
+      stray.meta = board.clear_meta;
+      u_rmw.stray_cpl.push_back(stray);
+    end
+    clocks(30);
+    reg_expect(REG_ERR_CPL, prior + 32'd8);
+    reg_expect(REG_ERROR, 32'h1);
+    reg_write(REG_ERROR, 32'h1);
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (!value[3]) begin
+      board.error($sformatf("STATUS %02h is not idle after completions with no entry and none owed", value[5:0]));
+    end
+
+    // one owed completion on each slice, then none
+    for (int s = 0; s < 4; s++) begin
+      keys[s] = traffic.slice_tile(s, 56, 58);
+      u_rmw.parked[keys[s]] = 1'b1;
+      send(traffic.flat(keys[s], 0, 4'b0001, 24'h10_0000, 1'b1));
+      send(traffic.flat(keys[s], 0, 4'hf, 24'h80_0000, 1'b0));
+    end
+    settle();
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (value[3]) begin
+      board.error($sformatf("STATUS %02h shows idle with four completions owed", value[5:0]));
+    end
+    u_rmw.parked.delete();
+    drain();
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (!value[3]) begin
+      board.error($sformatf("STATUS %02h is not idle once every completion has returned", value[5:0]));
+    end
+  endtask
+
+  task automatic run_stray_cpl();
+    logic [31:0] counts[3];
+    partner_defaults();
+    error_counts(counts);
+    set_bank(1, traffic.depth_state(CMP_LESS, 1'b1));
+    set_bank(0, traffic.depth_state(CMP_GREATER, 1'b1));
+    for (int s = 0; s < 4; s++) begin
+      stray_while_owed(s, 1 + s);
+    end
+    stray_unowed();
+    finish_checks(1'b1, 3'd0, counts[0] + 18, counts[1], counts[2]);
+  endtask
+
   initial begin
     real period_ns;
     int seed;
@@ -3213,6 +3369,7 @@ module hiz_cluster_tb;
         join
         "axi_reset": fork run_axi_reset(); join
         "l2_fill": fork run_l2_fill(); join
+        "stray_cpl": fork run_stray_cpl(); join
         default: board.error($sformatf("no run named %s", runs[r]));
       endcase
     end
