@@ -80,7 +80,7 @@
       "+test=same_tile",
       "+test=ambiguous",
       "+test=bundle",
-      "+test=core_reset",
+      "+test=core_reset +then=credit_edge",
       "+test=flush +then=stray_cpl",
       "+test=axi_reset",
       "+test=decision"

@@ -3,7 +3,7 @@
 # runs on netlists leave out
 BENCH_DIR := build/tb
 BENCH_RUNS := workload idle quarter mixed reset_start same_tile ambiguous bundle decision core_reset flush axi_reset \
-  l2_fill stray_cpl
+  l2_fill stray_cpl credit_edge
 BENCH_RTL = rtl/hiz_pkg.sv $(filter-out rtl/hiz_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := models/hiz_macro_stats_pkg.sv models/fakeregfile_128x64.sv models/fakeram_256x128.sv \

@@ -246,6 +246,23 @@ module hiz_cluster_tb;
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
   end
 
+  // ambiguous quads and credits at the east port, by the cycle at which they are sampled
+  bit     east_log = 1'b0;
+  longint amb_log[4][$];
+  longint credit_log[4][$];
+  always @(posedge clk) begin
+    if (east_log) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (amb_valid[lane]) begin
+          amb_log[lane].push_back(board.cycle);
+        end
+        if (amb_credit[lane]) begin
+          credit_log[lane].push_back(board.cycle);
+        end
+      end
+    end
+  end
+
   // A run may arm this watchdog, so that a cluster that stops answering ends the run at once.
   int     stall_limit = 0;
   int     stalled = 0;
@@ -3291,6 +3308,168 @@ module hiz_cluster_tb;
     finish_checks(1'b1, 3'd0, counts[0] + 18, counts[1], counts[2]);
   endtask
 
+  // cycle at which the bench saw a quad taken
+  task automatic wait_taken(int tag, output longint taken);
+    int waited;
+    waited = 0;
+    while (board.by_tag[tag].accepted == 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    taken = board.by_tag[tag].accepted;
+    if (taken == 0) begin
+      board.error($sformatf("quad %0d was not taken", tag));
+    end
+  endtask
+
+  // With the RMW unit taking nothing, 16 of 17 ambiguous quads leave on every lane.
+  task automatic full_credits(logic [19:0] keys[4], string where);
+    board.latency_check = 1'b0;
+    u_rmw.take_hold = 1'b1;
+    for (int i = 0; i < 17; i++) begin
+      bundle_t bundle;
+      bundle = '0;
+      for (int s = 0; s < 4; s++) begin
+        bundle.valid[s] = 1'b1;
+        bundle.lane[s] = traffic.bounded(keys[s], 1400, 1600, 1'b0);
+      end
+      u_quads.push(bundle);
+    end
+    wait_queue(0);
+    clocks(150);
+    for (int s = 0; s < 4; s++) begin
+      if (u_rmw.lane_queued(s) != 16) begin
+        board.error($sformatf("%s: lane %0d sent %0d ambiguous quads on 16 credits", where, s, u_rmw.lane_queued(s)));
+      end
+    end
+    u_rmw.take_hold = 1'b0;
+    drain();
+    board.latency_check = 1'b1;
+  endtask
+
+  // An ambiguous hit leaves on lane s in clock X with the lane holding all 16 credits and the RMW unit
+  // taking nothing. An excess credit in clock X + offset must be dropped at once for offsets up to 0,
+  // and for offset 1 it is the quad's own credit and must be taken. A quad of another lane leaves in
+  // the same clock, and its credit comes in the clock after.
+  task automatic credit_case(logic [19:0] keys[4], int lane, int offset, int latency);
+    int partner;
+    quad_t own;
+    quad_t other;
+    bundle_t bundle;
+    longint taken;
+    longint leave;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [31:0] flags;
+    int dropped;
+    string where;
+    partner = (lane + 1 + (offset + 4) % 3) % 4;
+    dropped = (offset <= 0) ? 1 : 0;
+    where = $sformatf("lane %0d, credit in X%s%0d", lane, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+    reg_write(REG_ERROR, 32'h4);
+    reg_read(REG_ERR_CREDIT, first);
+    u_rmw.take_hold = 1'b1;
+    own = traffic.bounded(keys[lane], 1400, 1600, 1'b0);
+    other = traffic.bounded(keys[partner], 1400, 1600, 1'b0);
+    bundle = '0;
+    bundle.valid = 4'b0011;
+    bundle.lane[0] = own;
+    bundle.lane[1] = other;
+    for (int s = 0; s < 4; s++) begin
+      amb_log[s].delete();
+      credit_log[s].delete();
+    end
+    east_log = 1'b1;
+    u_quads.push(bundle);
+    wait_taken(int'(own.tag), taken);
+    leave = taken + latency;
+    u_rmw.credit_at(lane, leave + offset, offset > 0);
+    u_rmw.credit_at(partner, leave + 1, 1'b1);
+    while (board.cycle <= leave + 2) begin
+      @(negedge clk);
+    end
+    east_log = 1'b0;
+
+    // the port saw what the case meant
+    for (int s = 0; s < 4; s++) begin
+      longint quads[$];
+      longint credits[$];
+      if (s == lane || s == partner) begin
+        quads.push_back(leave);
+      end
+      if (s == lane) begin
+        credits.push_back(leave + offset);
+      end else if (s == partner) begin
+        credits.push_back(leave + 1);
+      end
+      if (amb_log[s] != quads || credit_log[s] != credits) begin
+        board.error($sformatf("%s: lane %0d had %0d quads and %0d credits at the port, not as planned around X = %0d",
+                              where, s, amb_log[s].size(), credit_log[s].size(), leave));
+      end
+    end
+
+    reg_read(REG_ERR_CREDIT, second);
+    reg_read(REG_ERROR, flags);
+    if (second - first != 32'(dropped) || flags != 32'(dropped << 2)) begin
+      board.error($sformatf("%s: ERR_CREDIT rose by %0d and ERROR reads %0h at once, expected %0d and %0h", where,
+                            second - first, flags, dropped, dropped << 2));
+    end
+    reg_write(REG_ERROR, 32'h4);
+
+    // the quad's own credit when the unit takes it
+    u_rmw.take_hold = 1'b0;
+    drain();
+    reg_read(REG_ERR_CREDIT, third);
+    reg_read(REG_ERROR, flags);
+    if (third != second || flags != 32'h0) begin
+      board.error($sformatf("%s: the quad's own credit raised ERR_CREDIT by %0d and left ERROR at %0h", where,
+                            third - second, flags));
+    end
+    full_credits(keys, where);
+  endtask
+
+  task automatic run_credit_edge();
+    logic [31:0] counts[3];
+    logic [19:0] keys[4];
+    longint taken;
+    int latency;
+    quad_t probe;
+    partner_defaults();
+    error_counts(counts);
+    set_bank(0, traffic.depth_state(CMP_LESS, 1'b0));
+    for (int s = 0; s < 4; s++) begin
+      keys[s] = traffic.slice_tile(s, 24, 24);
+      preload(keys[s], random_pixels(1000, 2000, 1'b1, 8'd0));
+      send(traffic.bounded(keys[s], 10, 20, 1'b0));
+    end
+    drain();
+    full_credits(keys, "start");
+
+    // departure clock of a lone ambiguous hit, counted from the edge that took it
+    for (int s = 0; s < 4; s++) begin
+      amb_log[s].delete();
+    end
+    east_log = 1'b1;
+    probe = traffic.bounded(keys[0], 1400, 1600, 1'b0);
+    send_on(probe, 0);
+    wait_taken(int'(probe.tag), taken);
+    drain();
+    east_log = 1'b0;
+    latency = (amb_log[0].size() == 1) ? int'(amb_log[0][0] - taken) : 0;
+    $display("an ambiguous hit is sampled at the port %0d clocks after the edge that took it", latency);
+    if (latency == 0) begin
+      board.error("the lone ambiguous hit did not leave on lane 0");
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int offset = -4; offset <= 1; offset++) begin
+        credit_case(keys, lane, offset, latency);
+      end
+    end
+    finish_checks(1'b1, 3'd0, counts[0], counts[1], counts[2] + 20);
+  endtask
+
   initial begin
     real period_ns;
     int seed;
@@ -3370,6 +3549,7 @@ module hiz_cluster_tb;
         "axi_reset": fork run_axi_reset(); join
         "l2_fill": fork run_l2_fill(); join
         "stray_cpl": fork run_stray_cpl(); join
+        "credit_edge": fork run_credit_edge(); join
         default: board.error($sformatf("no run named %s", runs[r]));
       endcase
     end

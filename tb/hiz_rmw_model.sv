@@ -35,6 +35,11 @@ module hiz_rmw_model
   int     stray_credit[$];
   bit     reset_noise;
 
+  // credits placed on a given clock, named by the cycle at which the bench samples them
+  longint timed_cycle[$];
+  int     timed_lane[$];
+  bit     timed_take[$];
+
   initial begin
     amb_credit = '0;
     cpl_valid = 1'b0;
@@ -56,7 +61,17 @@ module hiz_rmw_model
     end
     stray_cpl.delete();
     stray_credit.delete();
+    timed_cycle.delete();
+    timed_lane.delete();
+    timed_take.delete();
     parked.delete();
+  endfunction
+
+  // With take set the credit is the one of the lane's oldest queued quad, which the unit takes then.
+  function automatic void credit_at(int lane, longint cycle, bit take);
+    timed_cycle.push_back(cycle);
+    timed_lane.push_back(lane);
+    timed_take.push_back(take);
   endfunction
 
   function automatic int held();
@@ -133,6 +148,34 @@ module hiz_rmw_model
       end
       if (stray_credit.size() > 0) begin
         credit[stray_credit.pop_front()] = 1'b1;
+      end
+      for (int i = timed_cycle.size() - 1; i >= 0; i--) begin
+        if (timed_cycle[i] == board.cycle + 1) begin
+          int lane;
+          lane = timed_lane[i];
+          if (credit[lane]) begin
+            board.error($sformatf("timed credit on lane %0d meets another credit of its clock", lane));
+          end
+          credit[lane] = 1'b1;
+          if (timed_take[i]) begin
+            if (queued[lane].size() == 0) begin
+              board.error($sformatf("timed credit on lane %0d has no quad to take", lane));
+            end else begin
+              working[lane].push_back(queued[lane].pop_front());
+              due[lane].push_back(board.cycle + longint'($urandom_range(cpl_min, cpl_max)));
+              taken++;
+            end
+          end
+          timed_cycle.delete(i);
+          timed_lane.delete(i);
+          timed_take.delete(i);
+        end else if (timed_cycle[i] <= board.cycle) begin
+          board.error($sformatf("timed credit on lane %0d for cycle %0d was set too late", timed_lane[i],
+                                timed_cycle[i]));
+          timed_cycle.delete(i);
+          timed_lane.delete(i);
+          timed_take.delete(i);
+        end
       end
 
       // one completion a clock, in order within a lane apart from parked tiles
