@@ -3120,7 +3120,7 @@ module hiz_cluster_tb;
     taken = fills_past_request;
     for (int phase = 0; phase < 4; phase++) begin
       set_bank(phase % 2, (phase < 2) ? traffic.depth_state(CMP_LESS, 1'b1) : traffic.any_state());
-      for (int i = 0; i < 60; i++) begin
+      for (int i = 0; i < 100; i++) begin
         bundle_t bundle;
         bundle = '0;
         for (int lane = 0; lane < 4; lane++) begin
