@@ -75,13 +75,13 @@
       "+test=workload",
       "+test=idle",
       "+test=quarter",
-      "+test=mixed",
+      "+test=mixed +then=l2_fill",
       "+test=reset_start",
       "+test=same_tile",
       "+test=ambiguous",
       "+test=bundle",
-      "+test=core_reset",
-      "+test=flush",
+      "+test=core_reset +then=credit_edge",
+      "+test=flush +then=stray_cpl",
       "+test=axi_reset",
       "+test=decision"
     ]

@@ -194,9 +194,10 @@ module hiz_cluster_tb;
     board.cycle++;
   end
 
-  // watchdog
+  // watchdog, counted from the start of each run
+  longint run_start = 0;
   always @(posedge clk) begin
-    if (board.cycle > CYCLE_LIMIT) begin
+    if (board.cycle - run_start > CYCLE_LIMIT) begin
       $display("BENCH FAIL: watchdog at cycle %0d in %s", board.cycle, test_name);
       running = 1'b0;
       $finish;
@@ -216,6 +217,68 @@ module hiz_cluster_tb;
       end
     end else begin
       reset_edges = 0;
+    end
+  end
+
+  // l2_fill_ready may be low from edge R to edge H + 1 and in the clock after a fill is taken
+  int     edges_since_reset = 0;
+  int     clocks_since_fill = 1000;
+  longint fills_taken = 0;
+  longint fill_ready_faults = 0;
+  longint requests_held = 0;
+  longint fills_past_request = 0;
+  always @(posedge clk) begin
+    if (!l2_fill_ready && edges_since_reset > 2 && clocks_since_fill != 1) begin
+      fill_ready_faults++;
+      if (fill_ready_faults <= 4) begin
+        board.error((clocks_since_fill > 100) ? "l2_fill_ready low outside a core reset with no fill taken lately"
+                    : $sformatf("l2_fill_ready low %0d clocks after a fill was taken", clocks_since_fill));
+      end
+    end
+    if (l2_fill_valid && l2_fill_ready && rst_n) begin
+      clocks_since_fill = 1;
+      fills_taken++;
+      fills_past_request += l2_req_valid && !l2_req_ready;
+    end else if (clocks_since_fill < 1000) begin
+      clocks_since_fill++;
+    end
+    requests_held += l2_req_valid && !l2_req_ready && l2_fill_valid;
+    edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
+  end
+
+  // ambiguous quads and credits at the east port, by the cycle at which they are sampled
+  bit     east_log = 1'b0;
+  longint amb_log[4][$];
+  longint credit_log[4][$];
+  always @(posedge clk) begin
+    if (east_log) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (amb_valid[lane]) begin
+          amb_log[lane].push_back(board.cycle);
+        end
+        if (amb_credit[lane]) begin
+          credit_log[lane].push_back(board.cycle);
+        end
+      end
+    end
+  end
+
+  // A run may arm this watchdog, so that a cluster that stops answering ends the run at once.
+  int     stall_limit = 0;
+  int     stalled = 0;
+  longint results_before = 0;
+  always @(posedge clk) begin
+    if (stall_limit == 0 || board.in_flight == 0 || u_shader.results_seen != results_before) begin
+      stalled = 0;
+    end else begin
+      stalled++;
+    end
+    results_before = u_shader.results_seen;
+    if (stall_limit != 0 && stalled >= stall_limit) begin
+      $display("BENCH FAIL: no result for %0d clocks with %0d quads in flight in %s (l2_req %b/%b, l2_fill %b/%b)",
+               stalled, board.in_flight, test_name, l2_req_valid, l2_req_ready, l2_fill_valid, l2_fill_ready);
+      running = 1'b0;
+      $finish;
     end
   end
 
@@ -645,6 +708,8 @@ module hiz_cluster_tb;
              traffic.anchor_skips, traffic.exponent_quads, traffic.steep_quads);
     $display("summary: L2 %0d reads (at most %0d outstanding), %0d writes; RMW unit %0d quads taken, %0d completions",
              u_l2.reads, u_l2.max_outstanding, u_l2.writes, u_rmw.taken, u_rmw.completed);
+    $display("summary: L2 %0d fills taken, l2_fill_ready low against its rule in %0d clocks", fills_taken,
+             fill_ready_faults);
     $display("FIGURE cycles %0d", board.cycle);
   endtask
 
@@ -2981,9 +3046,435 @@ module hiz_cluster_tb;
     finish_checks();
   endtask
 
+  // partners as after reset, for a run that follows another in one simulation
+  function automatic void partner_defaults();
+    u_l2.ready_percent = 100;
+    u_l2.fill_min = 6;
+    u_l2.fill_max = 20;
+    u_l2.fill_hold = 1'b0;
+    u_l2.ready_off_with_fill = 1'b0;
+    u_rmw.take_percent = 100;
+    u_rmw.take_hold = 1'b0;
+    u_rmw.cpl_hold = 1'b0;
+    u_rmw.cpl_budget = 0;
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 12;
+    u_rmw.parked.delete();
+    board.latency_check = 1'b1;
+  endfunction
+
+  // error counters at the start of a run, with ERROR cleared
+  task automatic error_counts(output logic [31:0] counts[3]);
+    reg_write(REG_ERROR, 32'h7);
+    reg_read(REG_ERR_CPL, counts[0]);
+    reg_read(REG_ERR_FILL, counts[1]);
+    reg_read(REG_ERR_CREDIT, counts[2]);
+  endtask
+
+  // L2 fill port: eight bundles of cold misses, one quad a slice, each fill 20 clocks after its header
+  task automatic cold_bundles();
+    longint reads;
+    u_l2.fill_min = 20;
+    u_l2.fill_max = 20;
+    u_l2.ready_percent = 100;
+    reads = u_l2.reads;
+    for (int k = 0; k < 8; k++) begin
+      bundle_t bundle;
+      bundle = '0;
+      for (int s = 0; s < 4; s++) begin
+        bundle.valid[s] = 1'b1;
+        bundle.lane[s] = pick_quad(traffic.slice_tile(s, 4 * k + s, 30), 1'b0);
+      end
+      u_quads.push(bundle);
+    end
+    drain();
+    if (u_l2.reads - reads != 32) begin
+      board.error($sformatf("%0d L2 reads for 32 cold misses", u_l2.reads - reads));
+    end
+  endtask
+
+  // Eight tiles of each slice share one cache set, and each backing-store index holds two of their
+  // pairs, so that dirty pairs are written back and written around while fills return. L2 keeps
+  // l2_req_ready low in every clock in which it offers a fill.
+  task automatic held_requests();
+    logic [19:0] pool[$];
+    longint writes;
+    longint partial;
+    longint held;
+    longint taken;
+    u_l2.ready_off_with_fill = 1'b1;
+    u_l2.fill_min = 1;
+    u_l2.fill_max = 6;
+    u_rmw.take_percent = 70;
+    u_rmw.cpl_min = 4;
+    u_rmw.cpl_max = 30;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        pool.push_back(traffic.slice_tile(s, 3 + 16 * k, 5));
+      end
+    end
+    preload_pool(pool, 50);
+    writes = u_l2.writes;
+    partial = u_l2.partial_writes;
+    held = requests_held;
+    taken = fills_past_request;
+    for (int phase = 0; phase < 4; phase++) begin
+      set_bank(phase % 2, (phase < 2) ? traffic.depth_state(CMP_LESS, 1'b1) : traffic.any_state());
+      for (int i = 0; i < 100; i++) begin
+        bundle_t bundle;
+        bundle = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          bundle.valid[lane] = 1'b1;
+          bundle.lane[lane] = pick_quad(pool[$urandom_range(0, pool.size() - 1)], phase % 2);
+        end
+        wait_queue(4);
+        u_quads.push(bundle);
+      end
+    end
+    drain();
+    $display("held requests: %0d L2 writes (%0d of one half), %0d clocks with a beat behind a fill, %0d fills then",
+             u_l2.writes - writes, u_l2.partial_writes - partial, requests_held - held, fills_past_request - taken);
+    if (u_l2.writes - writes == u_l2.partial_writes - partial || u_l2.partial_writes == partial
+        || requests_held - held < 20) begin
+      board.error("the traffic did not write pairs back and around with beats held behind fills");
+    end
+  endtask
+
+  task automatic run_l2_fill();
+    logic [31:0] counts[3];
+    partner_defaults();
+    stall_limit = 3000;
+    error_counts(counts);
+    set_bank(0, traffic.depth_state(CMP_LESS, 1'b1));
+    cold_bundles();
+    held_requests();
+    finish_checks(1'b1, 3'd0, counts[0], counts[1], counts[2]);
+    stall_limit = 0;
+  endtask
+
+  // The walk may not start while the completion is held. Its first sign at the ports is an L2 beat,
+  // because the traffic before the flush request has settled.
+  task automatic flush_held(int length, logic [19:0] owed);
+    logic [31:0] status;
+    longint ends;
+    longint beats;
+    bit busy_seen;
+    ends = board.cycle + length;
+    beats = u_l2.reads + u_l2.writes;
+    busy_seen = 1'b0;
+    while (board.cycle < ends) begin
+      reg_read(REG_STATUS, status);
+      busy_seen |= status[1];
+      if (status[0] || status[3]) begin
+        board.error($sformatf("STATUS %02h during a flush with the completion of tile %05h held", status[5:0], owed));
+        break;
+      end
+    end
+    if (!busy_seen) begin
+      board.error("flush_busy never seen during a flush held by a completion");
+    end
+    if (u_l2.reads + u_l2.writes != beats) begin
+      board.error($sformatf("the flush sent %0d L2 requests with the completion of tile %05h held",
+                            u_l2.reads + u_l2.writes - beats, owed));
+    end
+  endtask
+
+  task automatic flush_end();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 4000) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (!status[0]) begin
+      board.error($sformatf("flush never finished (STATUS %02h)", status[5:0]));
+    end
+    foreach (board.tiles[key]) begin
+      board.check_flushed(key, u_l2.tile_meta(key));
+    end
+    board.forget_residency();
+  endtask
+
+  // Tile T of slice s has an accepted quad and then an ambiguous one whose completion the RMW unit
+  // holds. Completions for tiles of the same slice with no entry must be dropped without standing for
+  // T's, so that STATUS.idle stays 0 and a flush waits for T's completion. T's pair sits at
+  // backing-store index 0 or 64, among the first rows that a flush walk writes to L2.
+  task automatic stray_while_owed(int slice, int strays);
+    logic [19:0] owed;
+    logic [31:0] prior;
+    logic [31:0] value;
+    int sub;
+    int ambiguous;
+    owed = traffic.slice_tile(slice, 0, 8);
+    sub = $urandom_range(0, 15);
+    ambiguous = board.ambiguous[slice];
+    u_rmw.parked[owed] = 1'b1;
+    send(traffic.flat(owed, sub, 4'b0001, 24'h10_0000, 1'b1));
+    send(traffic.flat(owed, sub, 4'hf, 24'h80_0000, 1'b0));
+    settle();
+    if (board.ambiguous[slice] != ambiguous + 1) begin
+      board.error($sformatf("slice %0d: the quad meant to leave tile %05h owed was not ambiguous", slice, owed));
+    end
+
+    reg_read(REG_ERR_CPL, prior);
+    for (int i = 0; i < strays; i++) begin
+      cpl_t stray;
+      stray = '0;
+      stray.tile = traffic.slice_tile(slice, 57 + i % 2, 56 + i / 2);
+      stray.meta = board.clear_meta;
+      u_rmw.stray_cpl.push_back(stray);
+    end
+    clocks(30);
+    reg_read(REG_ERR_CPL, value);
+    if (value - prior != 32'(strays)) begin
+      board.error($sformatf("slice %0d: ERR_CPL rose by %0d for %0d completions with no entry", slice, value - prior,
+                            strays));
+    end
+    reg_expect(REG_ERROR, 32'h1);
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (value[3]) begin
+      board.error($sformatf("slice %0d: STATUS %02h shows idle with the completion of tile %05h owed", slice,
+                            value[5:0], owed));
+    end
+    reg_write(REG_ERROR, 32'h1);
+
+    // the flush waits for T's completion
+    reg_write(REG_CTRL, ctrl_value | 32'h1);
+    flush_held(2000, owed);
+    u_rmw.parked.delete(owed);
+    flush_end();
+    reg_expect(REG_ERR_CPL, prior + 32'(strays));
+    reg_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // completions with no entry for slices that owe nothing leave the count of owed completions at zero
+  task automatic stray_unowed();
+    logic [31:0] prior;
+    logic [31:0] value;
+    logic [19:0] keys[4];
+    reg_read(REG_ERR_CPL, prior);
+    for (int i = 0; i < 8; i++) begin
+      cpl_t stray;
+      stray = '0;
+      stray.tile = traffic.slice_tile(i % 4, 60 + i / 4, 57);
+      stray.meta = board.clear_meta;
+      u_rmw.stray_cpl.push_back(stray);
+    end
+    clocks(30);
+    reg_expect(REG_ERR_CPL, prior + 32'd8);
+    reg_expect(REG_ERROR, 32'h1);
+    reg_write(REG_ERROR, 32'h1);
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (!value[3]) begin
+      board.error($sformatf("STATUS %02h is not idle after completions with no entry and none owed", value[5:0]));
+    end
+
+    // one owed completion on each slice, then none
+    for (int s = 0; s < 4; s++) begin
+      keys[s] = traffic.slice_tile(s, 56, 58);
+      u_rmw.parked[keys[s]] = 1'b1;
+      send(traffic.flat(keys[s], 0, 4'b0001, 24'h10_0000, 1'b1));
+      send(traffic.flat(keys[s], 0, 4'hf, 24'h80_0000, 1'b0));
+    end
+    settle();
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (value[3]) begin
+      board.error($sformatf("STATUS %02h shows idle with four completions owed", value[5:0]));
+    end
+    u_rmw.parked.delete();
+    drain();
+    clocks(200);
+    reg_read(REG_STATUS, value);
+    if (!value[3]) begin
+      board.error($sformatf("STATUS %02h is not idle once every completion has returned", value[5:0]));
+    end
+  endtask
+
+  task automatic run_stray_cpl();
+    logic [31:0] counts[3];
+    partner_defaults();
+    error_counts(counts);
+    set_bank(1, traffic.depth_state(CMP_LESS, 1'b1));
+    set_bank(0, traffic.depth_state(CMP_GREATER, 1'b1));
+    for (int s = 0; s < 4; s++) begin
+      stray_while_owed(s, 1 + s);
+    end
+    stray_unowed();
+    finish_checks(1'b1, 3'd0, counts[0] + 18, counts[1], counts[2]);
+  endtask
+
+  // cycle at which the bench saw a quad taken
+  task automatic wait_taken(int tag, output longint taken);
+    int waited;
+    waited = 0;
+    while (board.by_tag[tag].accepted == 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    taken = board.by_tag[tag].accepted;
+    if (taken == 0) begin
+      board.error($sformatf("quad %0d was not taken", tag));
+    end
+  endtask
+
+  // With the RMW unit taking nothing, 16 of 17 ambiguous quads leave on every lane.
+  task automatic full_credits(logic [19:0] keys[4], string where);
+    board.latency_check = 1'b0;
+    u_rmw.take_hold = 1'b1;
+    for (int i = 0; i < 17; i++) begin
+      bundle_t bundle;
+      bundle = '0;
+      for (int s = 0; s < 4; s++) begin
+        bundle.valid[s] = 1'b1;
+        bundle.lane[s] = traffic.bounded(keys[s], 1400, 1600, 1'b0);
+      end
+      u_quads.push(bundle);
+    end
+    wait_queue(0);
+    clocks(150);
+    for (int s = 0; s < 4; s++) begin
+      if (u_rmw.lane_queued(s) != 16) begin
+        board.error($sformatf("%s: lane %0d sent %0d ambiguous quads on 16 credits", where, s, u_rmw.lane_queued(s)));
+      end
+    end
+    u_rmw.take_hold = 1'b0;
+    drain();
+    board.latency_check = 1'b1;
+  endtask
+
+  // An ambiguous hit leaves on lane s in clock X with the lane holding all 16 credits and the RMW unit
+  // taking nothing. An excess credit in clock X + offset must be dropped at once for offsets up to 0,
+  // and for offset 1 it is the quad's own credit and must be taken. A quad of another lane leaves in
+  // the same clock, and its credit comes in the clock after.
+  task automatic credit_case(logic [19:0] keys[4], int lane, int offset, int latency);
+    int partner;
+    quad_t own;
+    quad_t other;
+    bundle_t bundle;
+    longint taken;
+    longint leave;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [31:0] flags;
+    int dropped;
+    string where;
+    partner = (lane + 1 + (offset + 4) % 3) % 4;
+    dropped = (offset <= 0) ? 1 : 0;
+    where = $sformatf("lane %0d, credit in X%s%0d", lane, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+    reg_write(REG_ERROR, 32'h4);
+    reg_read(REG_ERR_CREDIT, first);
+    u_rmw.take_hold = 1'b1;
+    own = traffic.bounded(keys[lane], 1400, 1600, 1'b0);
+    other = traffic.bounded(keys[partner], 1400, 1600, 1'b0);
+    bundle = '0;
+    bundle.valid = 4'b0011;
+    bundle.lane[0] = own;
+    bundle.lane[1] = other;
+    for (int s = 0; s < 4; s++) begin
+      amb_log[s].delete();
+      credit_log[s].delete();
+    end
+    east_log = 1'b1;
+    u_quads.push(bundle);
+    wait_taken(int'(own.tag), taken);
+    leave = taken + latency;
+    u_rmw.credit_at(lane, leave + offset, offset > 0);
+    u_rmw.credit_at(partner, leave + 1, 1'b1);
+    while (board.cycle <= leave + 2) begin
+      @(negedge clk);
+    end
+    east_log = 1'b0;
+
+    // the port saw what the case meant
+    for (int s = 0; s < 4; s++) begin
+      longint quads[$];
+      longint credits[$];
+      if (s == lane || s == partner) begin
+        quads.push_back(leave);
+      end
+      if (s == lane) begin
+        credits.push_back(leave + offset);
+      end else if (s == partner) begin
+        credits.push_back(leave + 1);
+      end
+      if (amb_log[s] != quads || credit_log[s] != credits) begin
+        board.error($sformatf("%s: lane %0d had %0d quads and %0d credits at the port, not as planned around X = %0d",
+                              where, s, amb_log[s].size(), credit_log[s].size(), leave));
+      end
+    end
+
+    reg_read(REG_ERR_CREDIT, second);
+    reg_read(REG_ERROR, flags);
+    if (second - first != 32'(dropped) || flags != 32'(dropped << 2)) begin
+      board.error($sformatf("%s: ERR_CREDIT rose by %0d and ERROR reads %0h at once, expected %0d and %0h", where,
+                            second - first, flags, dropped, dropped << 2));
+    end
+    reg_write(REG_ERROR, 32'h4);
+
+    // the quad's own credit when the unit takes it
+    u_rmw.take_hold = 1'b0;
+    drain();
+    reg_read(REG_ERR_CREDIT, third);
+    reg_read(REG_ERROR, flags);
+    if (third != second || flags != 32'h0) begin
+      board.error($sformatf("%s: the quad's own credit raised ERR_CREDIT by %0d and left ERROR at %0h", where,
+                            third - second, flags));
+    end
+    full_credits(keys, where);
+  endtask
+
+  task automatic run_credit_edge();
+    logic [31:0] counts[3];
+    logic [19:0] keys[4];
+    longint taken;
+    int latency;
+    quad_t probe;
+    partner_defaults();
+    error_counts(counts);
+    set_bank(0, traffic.depth_state(CMP_LESS, 1'b0));
+    for (int s = 0; s < 4; s++) begin
+      keys[s] = traffic.slice_tile(s, 24, 24);
+      preload(keys[s], random_pixels(1000, 2000, 1'b1, 8'd0));
+      send(traffic.bounded(keys[s], 10, 20, 1'b0));
+    end
+    drain();
+    full_credits(keys, "start");
+
+    // departure clock of a lone ambiguous hit, counted from the edge that took it
+    for (int s = 0; s < 4; s++) begin
+      amb_log[s].delete();
+    end
+    east_log = 1'b1;
+    probe = traffic.bounded(keys[0], 1400, 1600, 1'b0);
+    send_on(probe, 0);
+    wait_taken(int'(probe.tag), taken);
+    drain();
+    east_log = 1'b0;
+    latency = (amb_log[0].size() == 1) ? int'(amb_log[0][0] - taken) : 0;
+    $display("an ambiguous hit is sampled at the port %0d clocks after the edge that took it", latency);
+    if (latency == 0) begin
+      board.error("the lone ambiguous hit did not leave on lane 0");
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int offset = -4; offset <= 1; offset++) begin
+        credit_case(keys, lane, offset, latency);
+      end
+    end
+    finish_checks(1'b1, 3'd0, counts[0], counts[1], counts[2] + 20);
+  endtask
+
   initial begin
     real period_ns;
     int seed;
+    string runs[$];
+    string next_run;
     clk = 1'b0;
     s_axi_aclk = 1'b0;
     rst_n = 1'b0;
@@ -2998,6 +3489,12 @@ module hiz_cluster_tb;
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    runs.push_back(test_name);
+    // a second run in the same simulation keeps the sign-off's bench within its twelve runs
+    if ($value$plusargs("then=%s", next_run)) begin
+      runs.push_back(next_run);
+      test_name = {test_name, " then ", next_run};
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -3014,42 +3511,48 @@ module hiz_cluster_tb;
     join_none
     $display("run %s, seed %0d, clock %0d ps", test_name, seed, high_ps + low_ps);
 
-    if (test_name != "reset_start") begin
+    if (runs[0] != "reset_start") begin
       start();
     end
     // Each run is forked as a process of its own and joined at once: the
     // simulator then compiles each run's tasks as a function of its own, not all
-    // twelve runs as one (a single function of 20 MB of C++ took 25 minutes).
-    case (test_name)
-      "workload": fork run_workload(); join
-      "idle": fork run_idle(); join
-      "quarter": fork run_quarter(); join
-      "mixed": fork run_mixed(); join
-      "reset_start": fork run_reset_start(); join
-      "same_tile": fork run_same_tile(); join
-      "ambiguous": fork
-        begin
-          run_ambiguous();
-          run_retire_starve();
-        end
-      join
-      "bundle": fork run_bundle(); join
-      "decision": fork
-        begin
-          run_decision();
-          run_replacement();
-        end
-      join
-      "core_reset": fork run_core_reset(); join
-      "flush": fork
-        begin
-          run_flush();
-          run_pending_table();
-        end
-      join
-      "axi_reset": fork run_axi_reset(); join
-      default: board.error($sformatf("no run named %s", test_name));
-    endcase
+    // runs as one (a single function of 20 MB of C++ took 25 minutes).
+    foreach (runs[r]) begin
+      run_start = board.cycle;
+      case (runs[r])
+        "workload": fork run_workload(); join
+        "idle": fork run_idle(); join
+        "quarter": fork run_quarter(); join
+        "mixed": fork run_mixed(); join
+        "reset_start": fork run_reset_start(); join
+        "same_tile": fork run_same_tile(); join
+        "ambiguous": fork
+          begin
+            run_ambiguous();
+            run_retire_starve();
+          end
+        join
+        "bundle": fork run_bundle(); join
+        "decision": fork
+          begin
+            run_decision();
+            run_replacement();
+          end
+        join
+        "core_reset": fork run_core_reset(); join
+        "flush": fork
+          begin
+            run_flush();
+            run_pending_table();
+          end
+        join
+        "axi_reset": fork run_axi_reset(); join
+        "l2_fill": fork run_l2_fill(); join
+        "stray_cpl": fork run_stray_cpl(); join
+        "credit_edge": fork run_credit_edge(); join
+        default: board.error($sformatf("no run named %s", runs[r]));
+      endcase
+    end
 
     print_summary();
     if (board.errors == 0) begin
