@@ -220,7 +220,7 @@ module hiz_cluster_tb;
     end
   end
 
-  // l2_fill_ready may be low from edge R to edge H + 1 and in the clock after a fill is taken
+  // l2_fill_ready may be low only from edge R to edge H + 1
   int     edges_since_reset = 0;
   int     clocks_since_fill = 1000;
   longint fills_taken = 0;
@@ -228,7 +228,7 @@ module hiz_cluster_tb;
   longint requests_held = 0;
   longint fills_past_request = 0;
   always @(posedge clk) begin
-    if (!l2_fill_ready && edges_since_reset > 2 && clocks_since_fill != 1) begin
+    if (!l2_fill_ready && edges_since_reset > 2) begin
       fill_ready_faults++;
       if (fill_ready_faults <= 4) begin
         board.error((clocks_since_fill > 100) ? "l2_fill_ready low outside a core reset with no fill taken lately"
