@@ -1350,9 +1350,30 @@ credit counters outside 0 to 16 and pending counts above 31.
      - ``s_axi_aresetn`` alone during traffic and during a register access, an
        access in the first cycle after it ends, and draw-state writes with the
        bank busy flags (SR-4)
+   * - ``l2_fill``
+     - eight bundles of four cold misses, one quad per slice, with each fill
+       offered 20 clocks after its read header, then random quads with
+       conflicts in both cache levels against an L2 that holds
+       ``l2_req_ready`` low while one of its fills is offered and not taken,
+       with fills 1 to 6 clocks after their headers. Every run checks that
+       ``l2_fill_ready`` is low only in a core reset, and a watchdog fails a
+       run in which no quad is answered for 3,000 clocks
+   * - ``stray_cpl``
+     - on each slice, a tile with an accepted and then an ambiguous quad whose
+       completion is held, then completions for a tile of the same slice with
+       no entry: dropped and counted, ``STATUS.idle`` 0 while the completion is
+       owed, and a flush that does not walk until it is released; also strays
+       with nothing owed
+   * - ``credit_edge``
+     - on each lane with all 16 credits, an excess credit 4 to 1 clocks before
+       an ambiguous quad's departure and in its clock, each dropped and counted
+       at once, and one in the clock after, which the quad's credit matches
 
 The miss in a full-rate stream to one slice (DR-10) is part of ``mixed``, and the
-deliveries to a gated slice (DR-1, SR-6) are part of ``reset_start``.
+deliveries to a gated slice (DR-1, SR-6) are part of ``reset_start``. The sign-off's
+bench takes at most 12 runs, so it runs ``l2_fill``, ``stray_cpl`` and
+``credit_edge`` in the simulations of ``mixed``, ``flush`` and ``core_reset``,
+after them (``+then=``).
 
 Protocol models
 ~~~~~~~~~~~~~~~
