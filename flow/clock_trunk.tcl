@@ -281,17 +281,20 @@ proc last_stages {prefix} {
 
 # On the extracted wires of a routed layout: stages after the last until no balanced corner
 # is early by more than the tolerance, then the last stage's cell that leaves the smallest
-# error at the worse corner. Returns the names of the cells added or changed.
-proc retrim_stages {prefix measure target report} {
+# error at the worse corner; with add 0, only the last stage's cell. A new stage's nets
+# have no extracted wires yet, so the stages added are kept in ::added_stages and judged
+# again once routed and extracted. Returns the names of the cells added or changed.
+proc retrim_stages {prefix measure target report {add 1}} {
   set last [last_stages $prefix]
   if {[llength $last] == 0} {
     return {}
   }
   set changed {}
+  set levels {}
   set errors [balance_errors $measure $target]
   set start $errors
   set added 0
-  while {[tcl::mathfunc::max {*}$errors] < -$::CLOCK_BALANCE_TOLERANCE} {
+  while {$add && [tcl::mathfunc::max {*}$errors] < -$::CLOCK_BALANCE_TOLERANCE} {
     if {$added >= $::CLOCK_DELAY_LIMIT} {
       error "$prefix stays early by [join [lmap error $errors {format %.1f [expr {-$error}]}] { and }] ps after $added stages more"
     }
@@ -305,6 +308,7 @@ proc retrim_stages {prefix measure target report} {
     }
     set last $next
     lappend changed {*}$next
+    lappend levels $next
     incr added
     set errors [balance_errors $measure $target]
   }
@@ -326,10 +330,28 @@ proc retrim_stages {prefix measure target report} {
     lappend changed {*}$last
   }
   set errors [balance_errors $measure $target]
+  if {$added > 0} {
+    dict set ::added_stages $prefix [list $start $measure $target $levels]
+  }
   puts $report [format "%s: %d stages added, last stage %s, off by %s ps at %s (%s ps before)" $prefix $added \
     [lindex $best 1] [join [lmap error $errors {format %+.1f $error}] " and "] [join $::CLOCK_BALANCE_CORNERS " and "] \
     [join [lmap error $start {format %+.1f $error}] " and "]]
   return [lsort -unique $changed]
+}
+
+# The stages of one clock added by retrim_stages, if they leave a larger error on their own
+# extracted wires than the balance before them: their names by level, the last level first.
+proc stages_worse_than_before {prefix report} {
+  lassign [dict get $::added_stages $prefix] start measure target levels
+  set errors [balance_errors $measure $target]
+  set worse [expr {[worst_error $errors] > [worst_error $start]}]
+  puts $report [format "%s, routed: off by %s ps with the new stages, %s ps before them%s" $prefix \
+    [join [lmap error $errors {format %+.1f $error}] " and "] [join [lmap error $start {format %+.1f $error}] " and "] \
+    [expr {$worse ? ", so they are taken out" : ""}]]
+  if {!$worse} {
+    return {}
+  }
+  return [lreverse $levels]
 }
 
 # registers of one clock that meet registers of another, by their clock pins

@@ -27,20 +27,62 @@ extract_for_timing eco_before
 report_stage eco_before
 
 # the top's delay stages again on the extracted wires, which the placement estimates of the
-# clock tree stage missed by up to 10 ps
+# clock tree stage missed by up to 10 ps. A new stage's nets have no extracted wires, and
+# its own wires have read 5 ps more than the estimate, so the changes of each clock are
+# routed and extracted at once, and new stages that leave the balance worse are taken out
+# again, the last stage left taking the cell that balances best, before the next clock is
+# balanced against this one's registers.
+proc route_changes {name} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/eco_drc.rpt \
+    -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER
+  extract_for_timing $name
+}
+
+proc balance_clock {prefix measure target report} {
+  global_route -start_incremental
+  set changed [retrim_stages $prefix $measure $target $report]
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    return {}
+  }
+  route_changes eco_balance
+  if {[dict exists $::added_stages $prefix]} {
+    set removals [stages_worse_than_before $prefix $report]
+    if {[llength $removals]} {
+      global_route -start_incremental
+      foreach level $removals {
+        remove_stage $level
+      }
+      route_changes eco_balance
+      global_route -start_incremental
+      set changed [retrim_stages $prefix $measure $target $report 0]
+      if {[llength $changed] == 0} {
+        global_route -end_incremental
+      } else {
+        route_changes eco_balance
+      }
+    }
+  }
+  return $changed
+}
+
 set retrimmed {}
+set added_stages {}
 if {[info exists SLICE_PATTERN]} {
   source $flow_dir/clock_trunk.tcl
   set report [open $build_dir/eco_balance.rpt w]
   set pins [lmap inst [slice_instances] {get_full_name [get_pins [$inst getName]/$SLICE_CLOCK_PIN]}]
-  lappend retrimmed {*}[retrim_stages clkdelay_clk {mean_clock_arrival clk} [list slice_latency $pins] $report]
+  lappend retrimmed {*}[balance_clock clkdelay_clk {mean_clock_arrival clk} [list slice_latency $pins] $report]
   set reference [lindex $BALANCED_CLOCKS 0]
   foreach clock [lrange $BALANCED_CLOCKS 1 end] {
     set own [meeting_registers $clock $reference]
     set other [meeting_registers $reference $clock]
     set measure [list apply {{pins corner} {mean [lmap pin $pins {pin_latency $pin $corner}]}} $own]
     set reference_measure [list apply {{pins corner} {mean [lmap pin $pins {pin_latency $pin $corner}]}} $other]
-    lappend retrimmed {*}[retrim_stages clkdelay_$clock $measure $reference_measure $report]
+    lappend retrimmed {*}[balance_clock clkdelay_$clock $measure $reference_measure $report]
   }
   close $report
 }

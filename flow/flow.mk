@@ -95,7 +95,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.sum
 	$(call run_stage,$*,route)
 
 $(BUILD)/%/7_eco.sum: $(BUILD)/%/6_route.odb FORCE
-	$(call checksums,$< $(FLOW_COMMON) flow/$*.tcl flow/eco.tcl constraints/$*.func.sdc \
+	$(call checksums,$< $(FLOW_COMMON) flow/$*.tcl flow/eco.tcl flow/clock_trunk.tcl constraints/$*.func.sdc \
 	  $(if $(filter hiz_cluster,$*),$(SLICE_VIEW_FILES)),$(FLOW_SETTINGS))
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.sum
