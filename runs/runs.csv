@@ -166,7 +166,7 @@ release-cluster-4,5e60e02,hiz_cluster,whole sign-off --release,0.069,,0.002,0,0,
 power-ratios-9,5e60e02,both,power ratios in make-signoff-6 (33.62 mW),,,,,,,
 signoff-slice-full-5,af1d153,hiz_slice,whole sign-off with the new size limit,0.055,,0.005,0,0,4075.9,24027
 record-cluster-4,7e17724,hiz_cluster,whole sign-off with --record on the mended top (superseded),0.063,,0.004,0,0,4248.2,24393
-record-cluster-5,73464d6,hiz_cluster,whole sign-off with --record and the new bench (superseded),0.063,,0.004,0,0,4248.2,24393
-signoff-slice-full-6,73464d6,hiz_slice,whole sign-off with the new bench,0.055,,0.005,0,0,4075.9,24027
+record-cluster-5,a8b9692,hiz_cluster,whole sign-off with --record and the new bench (superseded),0.063,,0.004,0,0,4248.2,24393
+signoff-slice-full-6,a8b9692,hiz_slice,whole sign-off with the new bench,0.055,,0.005,0,0,4075.9,24027
 bal-4,61cdd17,hiz_cluster,layout with the ECO stage's routed balance (3.8/5.6 ps view against flat),0.057,,0.006,0,0,,24189
 record-cluster-6,61cdd17,hiz_cluster,whole sign-off with --record,0.069,,0.003,0,0,4235.1,24189

@@ -125,7 +125,7 @@ top's GDS is ``b2689237`` (netlist ``8ed0c892``). ``record-cluster-6`` is
 ``signoff run signoff/hiz_cluster.toml --record`` on them with 10 cores,
 SIGNOFF PASS (29 checks, ``levels`` among them) in 17 minutes, and wrote the
 top's rows of ``runs/signoff.csv``; the slice's rows did not change.
-``signoff-slice-full-6`` gave SIGNOFF PASS for the slice with the new bench
+``signoff-slice-full-6`` (at ``a8b9692``, before the port check was tightened) gave SIGNOFF PASS for the slice with the new bench
 (29 checks, 25 minutes, its own ``--out``). Two earlier whole top runs,
 ``record-cluster-4`` and ``-5``, passed on the first layout of the mended top
 (before the clock balance change) and were superseded.
