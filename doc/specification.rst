@@ -1145,11 +1145,10 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of release 1.2 (slice GDS ``66ae6bc3``, top GDS ``1769cc1f``). A
+of release 1.3 (slice GDS ``66ae6bc3``, top GDS ``b2689237``). A
 combinational cell counts to the unit of the registers its output reaches
 first; "ports" are cells that reach only output ports. The top's synthesis
-reads the slice's slow view, so its count follows the slice's layout (18,817
-cells on the slice of release 1.1).
+reads the slice's slow view, so its count follows the slice's layout.
 
 .. list-table::
    :header-rows: 1
@@ -1160,54 +1159,55 @@ cells on the slice of release 1.1).
      - Placed
      - Added
    * - Backing store (``u_backing``)
-     - 4,885
-     - 5,776
-     - 891
+     - 5,126
+     - 6,047
+     - 921
    * - Register file (``u_regfile``)
-     - 4,125
-     - 4,366
-     - 241
+     - 4,144
+     - 4,375
+     - 231
    * - Output registers (``u_outputs``)
-     - 2,957
-     - 3,309
-     - 352
+     - 2,946
+     - 3,268
+     - 322
    * - Crossbar (``u_crossbar``)
-     - 2,578
-     - 3,393
-     - 815
+     - 2,602
+     - 3,276
+     - 674
    * - Delivery logic under the four slices
-     - 1,092
-     - 1,974
-     - 882
+     - 1,096
+     - 2,050
+     - 954
+   * - L2 port with its fill queue (``u_l2``)
+     - 927
+     - 1,169
+     - 242
    * - Bank busy flags (``u_bank_busy``)
-     - 711
-     - 735
-     - 24
+     - 742
+     - 799
+     - 57
    * - Port logic
-     - 692
-     - 1,525
-     - 833
+     - 689
+     - 1,573
+     - 884
    * - Completion router (``u_cpl_router``)
-     - 639
-     - 779
-     - 140
-   * - L2 port (``u_l2``)
-     - 570
-     - 795
-     - 225
+     - 594
+     - 729
+     - 135
    * - AXI4-Lite slave, input registers, gate controller, flush, resets
-     - 577
-     - 936
-     - 359
+     - 581
+     - 903
+     - 322
    * - Top, standard cells
-     - 18,826
-     - 23,588
-     - 4,762
+     - 19,447
+     - 24,189
+     - 4,742
 
-Of the 4,762 cells that placement adds to the top, 433 are hold buffers, 165
-clock tree and delay cells, 1,478 port buffers, one scan lockup latch and
-2,818 repair cells (1,180 slew repair and 1,435 timing repair cells, 79
-remapped gates and copies of tie cells). Three settings of the layout keep the
+Of the 4,742 cells that placement adds to the top, 275 are hold buffers, 177
+clock tree and delay cells, 1,480 port buffers, one scan lockup latch and
+2,952 repair cells (1,302 slew repair and 1,414 timing repair cells, 236
+remapped gates and copies of tie cells), less the synthesized buffers that
+repair removes. Three settings of the layout keep the
 repair to what the limits need (``runs/repair-census-1.rst``,
 ``runs/area-1.rst``). The router's repair of nets among the slices and the
 memories, which sharpens their edges against switching neighbours beyond any
@@ -1228,8 +1228,8 @@ keeps 10% of the kit's limit of 320 ps in hand on global routes (repair to
 288 ps), because slews grow from global to detailed routes; the sign-off's
 slew check goes by the limit itself. The slice adds 1,973 to its 22,054
 synthesized cells: 203 hold buffers, 151 clock cells, 529 port buffers and
-1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 23,588 =
-119,696 cells. ``PENDING_ENTRIES`` stays at 16, its
+1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 24,189 =
+120,297 cells. ``PENDING_ENTRIES`` stays at 16, its
 value nearest the plan, since each further entry adds about 600 cells to every
 slice.
 
