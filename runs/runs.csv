@@ -170,3 +170,19 @@ record-cluster-5,a8b9692,hiz_cluster,whole sign-off with --record and the new be
 signoff-slice-full-6,a8b9692,hiz_slice,whole sign-off with the new bench,0.055,,0.005,0,0,4075.9,24027
 bal-4,61cdd17,hiz_cluster,layout with the ECO stage's routed balance (3.8/5.6 ps view against flat),0.057,,0.006,0,0,,24189
 record-cluster-6,61cdd17,hiz_cluster,whole sign-off with --record,0.069,,0.003,0,0,4235.1,24189
+scan-shift-6,61cdd17,both,scan chains shift on the routed netlists,,,,,,,
+flat-timing-13,61cdd17,both,flat timing across the hierarchy at SS and FF,0.048,,0.006,,,,
+power-ratios-10,61cdd17,both,power ratios on the new top (33.83 mW),,,,,,,
+clock-latency-8,61cdd17,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
+summary-figures-5,61cdd17,both,IR per rail and Vt mix,,,,,,,
+crosstalk-4,61cdd17,both,coupled reading of the new top (top -0.251 setup; slice -0.122),,,,,,,
+repair-census-3,61cdd17,both,repair cells by net (top 1302 slew 1414 timing),,,,,,,
+power-breakdown-3,61cdd17,both,full-load power by unit group and Vt,,,,,,,
+make-signoff-7,09cdb19,both,make signoff from a clean checkout,0.069,,0.003,0,0,4235.1,24189
+scan-shift-7,09cdb19,both,scan chains shift on the routed netlists,,,,,,,
+flat-timing-14,09cdb19,both,flat timing across the hierarchy at SS and FF,0.048,,0.006,,,,
+power-ratios-11,09cdb19,both,power ratios in make-signoff-7 (33.83 mW),,,,,,,
+ci-7,09cdb19,both,CI beside make-signoff-7 (432 s),,,,,,,
+handoff-5,09cdb19,both,hand-off with model check and SDC check,,,,,,,
+release-slice-4,09cdb19,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
+release-cluster-5,09cdb19,hiz_cluster,whole sign-off --release,0.069,,0.003,0,0,4235.1,24189
