@@ -198,7 +198,7 @@ interface alike.
      - macro bypass, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 42, 42
+     - 43, 43
      - west
      -
      - scan chains (see Scan)

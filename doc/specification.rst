@@ -864,8 +864,8 @@ Clock gates
 ~~~~~~~~~~~
 
 The root gate sits at the top's clock entry. The ungated clock reaches only the
-input registers, the reset registers and the clock-gate controller, whose enable
-registers are on it. Each slice has its own gate at its clock entry, driven
+input registers, the L2 fill queue, the reset registers and the clock-gate
+controller, whose enable registers are on it. Each slice has its own gate at its clock entry, driven
 directly by ``clk_enable``. The top may gate its units (backing store, L2 port,
 register file), and the slice may gate its units, with instantiated or inferred
 gates. Every gate is an ICG that latches its enable (or ``scan_en``) while the
