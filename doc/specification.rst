@@ -760,7 +760,10 @@ The L2 port sends read headers, and write headers each followed by its data
 beat, on one 128-bit channel, and takes fills on another. Up to four reads are
 outstanding, and fills return in request order. Fills enter a queue of four
 entries on the ungated clock, one for each read that can be outstanding, and the
-backing store takes them from it when its sequencer is idle. A fill is kept if a
+backing store takes them from it when its sequencer is idle. Each entry has its
+own clock gate, open only at an edge with ``l2_fill_valid`` high while the write
+pointer is on that entry and the queue is not full; only a kept fill moves the
+write pointer. A fill is kept if a
 read taken by L2 has no fill yet, and otherwise is dropped, counted in
 ``ERR_FILL`` and flagged in ``ERROR``. A kept fill therefore always finds an
 entry, and ``l2_fill_ready`` is low only in a reset, so the fill channel never
@@ -904,6 +907,10 @@ enabled in an idle cycle.
      - the slice's reset is asserted, the unit handles a miss or a fill, walks
        a flush or clears the tags, S2 holds a quad, the slice has captured the
        flush command, or the backing-store request register holds a request
+   * - L2 fill queue entry (top)
+     - ``l2_fill_valid`` is high, the write pointer is on the entry and the
+       queue is not full; the enable is taken from the port in the clock
+       before the edge, so the gate passes the edge that takes the fill
 
 The 4-clock hold follows from the busy loop. A delivery captured by the slice at
 edge k is processed at edge k + 1, which also sets ``status_busy``. The top

@@ -283,6 +283,7 @@ module hiz_cluster
     .rst_n         (rst_n),
     .core_rst_n    (core_rst_n),
     .root_tick     (root_enable),
+    .scan_en       (scan_en),
     .push_valid    (push_valid),
     .push_data     (push_data),
     .push_read     (push_read),

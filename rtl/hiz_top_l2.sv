@@ -8,6 +8,7 @@ module hiz_top_l2
   input  logic              rst_n,
   input  logic              core_rst_n,
   input  logic              root_tick,
+  input  logic              scan_en,
 
   input  logic              push_valid,
   input  logic [115:0]      push_data,
@@ -45,6 +46,7 @@ module hiz_top_l2
   logic [1:0]      fill_read;
   logic [2:0]      fill_count;
   logic [1:0]      fill_drops;
+  logic [FILLS-1:0] entry_clk;
 
   // request beats, in order, straight into the port register
   assign out_free = !out_valid || l2_req_ready;
@@ -102,10 +104,25 @@ module hiz_top_l2
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_keep) begin
-      fills[fill_write] <= l2_fill_data[115:0];
+  // Each entry has a clock gate of its own on the ungated clock. The entry at the write
+  // pointer takes the fill data at every edge with a fill offered while the queue is not
+  // full, kept or not: that entry holds no kept fill then, and only a kept fill moves the
+  // write pointer. The gate's enable is thus the port's valid and a registered term.
+  for (genvar e = 0; e < FILLS; e++) begin : g_entry
+    hiz_clock_gate u_gate (
+      .clk_in  (clk),
+      .enable  (l2_fill_valid && fill_write == 2'(e) && fill_count != 3'(FILLS)),
+      .scan_en (scan_en),
+      .clk_out (entry_clk[e])
+    );
+
+    logic [115:0] held;
+
+    always_ff @(posedge entry_clk[e]) begin
+      held <= l2_fill_data[115:0];
     end
+
+    assign fills[e] = held;
   end
 
   assign fill_valid = fill_count != '0;

@@ -9,7 +9,8 @@ module hiz_gate_check;
   end
 
   // clock gates against their rules, judged by the edges each gate passes while scan_en is low
-  logic [16:0] gate_clock;
+  logic [20:0] gate_clock;
+  logic [3:0]  entry_rule;
   logic [3:0]  plane_rule;
   logic [3:0]  pending_rule;
   logic [3:0]  service_rule;
@@ -17,7 +18,7 @@ module hiz_gate_check;
   logic [3:0]  slice_needs;
   logic        root_needs;
   logic        forced_open;
-  string       gate_names[17];
+  string       gate_names[21];
 
   assign gate_clock[0] = hiz_cluster_tb.dut.gclk;
   assign forced_open = !hiz_cluster_tb.rst_n || !hiz_cluster_tb.dut.core_rst_n || !hiz_cluster_tb.dut.clears_done || hiz_cluster_tb.dut.gating_disable;
@@ -39,6 +40,14 @@ module hiz_gate_check;
   assign service_rule[s] = !hiz_cluster_tb.dut.u_slice``s.reset_n || !hiz_cluster_tb.dut.u_slice``s.u_service.idle || hiz_cluster_tb.dut.u_slice``s.s2_valid \
                         || hiz_cluster_tb.dut.u_slice``s.flush_start || hiz_cluster_tb.dut.u_slice``s.bs_req_valid_q;
 
+  // the L2 fill queue's entry gates take their enable from the port in the clock before
+  // the edge: the entry at the write pointer, while the queue is not full
+  assign gate_clock[20:17] = hiz_cluster_tb.dut.u_l2.entry_clk;
+  for (genvar e = 0; e < 4; e++) begin : g_entry_rule
+    assign entry_rule[e] = hiz_cluster_tb.l2_fill_valid && hiz_cluster_tb.dut.u_l2.fill_write == 2'(e)
+                         && hiz_cluster_tb.dut.u_l2.fill_count != 3'd4;
+  end
+
   `SLICE_GATES(0)
   `SLICE_GATES(1)
   `SLICE_GATES(2)
@@ -52,6 +61,9 @@ module hiz_gate_check;
       gate_names[4 * s + 2] = $sformatf("dut.u_slice%0d.u_plane_gate", s);
       gate_names[4 * s + 3] = $sformatf("dut.u_slice%0d.u_pending_gate", s);
       gate_names[4 * s + 4] = $sformatf("dut.u_slice%0d.u_service_gate", s);
+    end
+    for (int e = 0; e < 4; e++) begin
+      gate_names[17 + e] = $sformatf("dut.u_l2.g_entry[%0d].u_gate", e);
     end
   end
 
@@ -68,8 +80,8 @@ module hiz_gate_check;
     static int         edges = 0;
     logic [3:0]  slice_now;
     logic        root_now;
-    logic [16:0] expected;
-    logic [16:0] passed;
+    logic [20:0] expected;
+    logic [20:0] passed;
     bit          functional;
 
     for (int s = 0; s < 4; s++) begin
@@ -83,6 +95,7 @@ module hiz_gate_check;
       expected[4 * s + 3] = pending_rule[s];
       expected[4 * s + 4] = service_rule[s];
     end
+    expected[20:17] = entry_rule;
     functional = !hiz_cluster_tb.scan_en;
 
     root_terms = forced_open || root_needs;
@@ -100,7 +113,7 @@ module hiz_gate_check;
     passed = gate_clock;
     edges++;
     if (functional && edges > 3 && passed != expected) begin
-      for (int g = 0; g < 17; g++) begin
+      for (int g = 0; g < 21; g++) begin
         if (passed[g] != expected[g]) begin
           board.error($sformatf("%s %s", gate_names[g],
                                 passed[g] ? "passed an edge while its rule holds it closed"
