@@ -257,13 +257,15 @@ flat-timing: $(BUILD)/hiz_cluster/final.spef $(BUILD)/hiz_slice/final.spef
 	  grep -h '^views at\|^Error' $(BUILD)/flat/$$corner.views.log; \
 	done; test -z "$$failed"
 
-# power ratios: the bench on the routed netlists in Verilator, power in OpenSTA.
-# The model's C++ is built without optimisation, which shortens the build of the
-# whole cluster far more than it slows the short runs.
+# power ratios: the bench on the routed netlists, built by the simulator that
+# tools/sim.mk names (Verilator's command line), power in OpenSTA. The model's C++
+# is built without optimisation, which shortens the build of the whole cluster far
+# more than it slows the short runs.
 STA ?= sta
 POWER_SIM_THREADS ?= 4
 POWER_SIM_OPT ?= -O0
-POWER_SIM = $(VERILATOR) --binary -j $(POWER_SIM_THREADS) \
+POWER_SIM_TOOL ?= $(VERILATOR)
+POWER_SIM = $(POWER_SIM_TOOL) --binary -j $(POWER_SIM_THREADS) \
   -MAKEFLAGS OPT_FAST=$(POWER_SIM_OPT) -MAKEFLAGS OPT_SLOW=$(POWER_SIM_OPT) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --trace-vcd --trace-underscore --x-initial unique --x-assign unique
 
@@ -290,7 +292,7 @@ $(POWER_DIR)/cells.v: $(POWER_DIR)/netlists.sum scripts/liberty_cells.py
 	python3 scripts/liberty_cells.py $(addprefix --netlist ,$(POWER_NETLISTS)) $(addprefix --liberty ,$(POWER_LIBS)) \
 	  --skip fakeregfile_128x64 --skip fakeram_256x128 --out $@
 
-$(POWER_DIR)/obj/hiz_cluster_tb: $(POWER_DIR)/netlists.sum $(POWER_DIR)/cells.v $(filter-out $(POWER_NETLISTS) $(POWER_DIR)/cells.v,$(POWER_BENCH)) tools/tools.mk
+$(POWER_DIR)/obj/hiz_cluster_tb: $(POWER_DIR)/netlists.sum $(POWER_DIR)/cells.v $(filter-out $(POWER_NETLISTS) $(POWER_DIR)/cells.v,$(POWER_BENCH)) tools/tools.mk tools/sim.mk
 	$(POWER_SIM) --top-module hiz_cluster_tb -Mdir $(POWER_DIR)/obj -o hiz_cluster_tb $(POWER_BENCH) \
 	  > $(POWER_DIR)/build.log 2>&1 || { tail -n 20 $(POWER_DIR)/build.log; exit 1; }
 
