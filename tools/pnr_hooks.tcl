@@ -37,6 +37,11 @@ proc coupling_reading {on} {
   }
 }
 
+# back to the plain reading of the routed wires, with no aim kept in the database
+proc plain_reading {} {
+  set_signoff_aim -off
+}
+
 # wire capacitance of the design and the part of it that couples to other nets, in fF,
 # from the layout tool's coupling report on parasitics read with their couplings kept
 proc coupling_capacitance {} {
