@@ -87,9 +87,41 @@ if {[info exists SLICE_PATTERN]} {
   close $report
 }
 
+# The layout repairs on the plain reading. Read with what switching neighbours do (the
+# hook coupling_reading), the routed wires put some ends far under zero: slow edges on
+# long wires lose up to 450 ps of setup, and short port paths up to 50 ps of hold. One
+# round repairs the ends that miss the floors below in that reading, on the extracted
+# wires, and routes and extracts the changes before the plain repair.
+set coupled_round 0
+if {[info exists XTALK_SETUP_FLOOR]} {
+  coupling_reading 1
+  set before [format "setup %.1f, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  global_route -start_incremental
+  # the floors stand in the clock uncertainty, since the repair takes a margin under 0
+  # as 0; the constraints are read again after
+  foreach corner $timing_modes {
+    set_mode $corner
+    set_clock_uncertainty -setup [expr {$SETUP_UNCERTAINTY + $XTALK_SETUP_FLOOR}] [all_clocks]
+    set_clock_uncertainty -hold [expr {$HOLD_UNCERTAINTY + $XTALK_HOLD_FLOOR}] [all_clocks]
+  }
+  set_mode [lindex $timing_modes 0]
+  repair_timing -setup -setup_margin 0
+  repair_hold 0
+  setup_built_timing $::env(SDC_FILE)
+  set after [format "setup %.1f, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  plain_reading
+  route_changes eco_coupled
+  coupling_reading 1
+  set routed [format "setup %.1f, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  plain_reading
+  setup_built_timing $::env(SDC_FILE)
+  puts "eco coupled round: $before before, $after after repair, $routed routed"
+  set coupled_round 1
+}
+
 # extraction drops the router's patches, so a routed database that meets timing and keeps
 # its clock goes on as it was read
-if {![missed] && [llength $retrimmed] == 0} {
+if {![missed] && [llength $retrimmed] == 0 && !$coupled_round} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
   file mtime $build_dir/7_eco.odb [clock seconds]
   file copy -force $build_dir/eco_before.rpt $build_dir/eco.rpt

@@ -6,10 +6,16 @@ setup_built_timing $::env(SDC_FILE)
 
 # leakage: SLVT cells with setup slack to spare become LVT, which has the same layout
 # but for its implant, so the routes stand; one at a time on the ECO's extracted wires,
-# each kept only if every path through it keeps the margin
+# each kept only if every path through it keeps the margin. Where the ECO stage has a
+# coupled round, slack is read with what switching neighbours do (the hook
+# coupling_reading), which is never more than the plain reading's: read plain, the swaps
+# took the top's paths into the slices' fills from -86 ps to -234 ps in that reading
 if {[info exists LEAKAGE_SWAP_SLACK]} {
   read_spef $build_dir/eco.spef
   setup_built_timing $::env(SDC_FILE)
+  if {[info exists XTALK_SETUP_FLOOR]} {
+    coupling_reading 1
+  }
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -49,6 +55,9 @@ if {[info exists LEAKAGE_SWAP_SLACK]} {
     }
   }
   puts "leakage: [llength $candidates] SLVT cells with slack, $swapped made LVT"
+  if {[info exists XTALK_SETUP_FLOOR]} {
+    plain_reading
+  }
 }
 
 # fill every row

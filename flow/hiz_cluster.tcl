@@ -124,8 +124,13 @@ set ECO_SLEW_MARGIN 3
 # release asks 8 ps of slack, and 6 at FF, where the layout reads some inputs up to
 # 3.2 ps better than the sign-off; 3 ps left quad_in_data[53] at -0.7 ps
 set HOLD_UNCERTAINTY 8
+set SETUP_UNCERTAINTY 27
 set ECO_HOLD_MARGINS {slow 10 fast 6}
 set ECO_ROUNDS 2
+# floors of the ECO's coupled round (ps): ends under them in the crosstalk reading are
+# repaired; setup costs no cells, hold costs buffers (630 at a floor of -10, 70 at -20)
+set XTALK_SETUP_FLOOR -50
+set XTALK_HOLD_FLOOR -20
 
 # routing
 set ROUTING_ADJUSTMENT 0.25
