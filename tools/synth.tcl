@@ -51,7 +51,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 if {[setting SYNTH_CLOCK_GATING 0]} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 8]
+  set gating [list -cells ICGx1_ASAP7_75t_R -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 8]]
+  if {[setting SYNTH_CLOCK_GATE_MAX_BITS ""] ne ""} {
+    lappend gating -max_bits [setting SYNTH_CLOCK_GATE_MAX_BITS ""]
+  }
+  set_clock_gating {*}$gating
 }
 
 set blackboxes [setting SYNTH_BLACKBOX ""]
