@@ -107,11 +107,15 @@ $(BUILD)/hiz_slice/synth.v: $(BUILD)/hiz_slice/synth.sum
 
 CLUSTER_SYNTH_INPUTS = $(RTL_FILES) constraints/hiz_cluster.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(wildcard $(SLICE_LIB))
 
+# the top's registers share a clock gate up to 32 bits a gate; at 8, the least that
+# shares one, it had 731 gates, each a sink of the tree that the clock reaches at every edge
+CLUSTER_GATE_MAX_BITS ?= 32
+
 $(BUILD)/hiz_cluster/synth.sum: FORCE
-	$(call checksums,$(CLUSTER_SYNTH_INPUTS),$(SYNTH_SETTINGS) slice_lib=$(SLICE_LIB))
+	$(call checksums,$(CLUSTER_SYNTH_INPUTS),$(SYNTH_SETTINGS) slice_lib=$(SLICE_LIB) gate_max_bits=$(CLUSTER_GATE_MAX_BITS))
 
 $(BUILD)/hiz_cluster/synth.v: $(BUILD)/hiz_cluster/synth.sum
-	$(call synthesize,hiz_cluster,$(@D),constraints/hiz_cluster.func.sdc,$(RTL_FILES),hiz_slice,$(SLICE_LIB)) > $(@D)/synth.log 2>&1 \
+	$(call synthesize,hiz_cluster,$(@D),constraints/hiz_cluster.func.sdc,$(RTL_FILES),hiz_slice,$(SLICE_LIB),$(CLUSTER_GATE_MAX_BITS)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 
