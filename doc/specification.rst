@@ -834,8 +834,8 @@ enters on the south edge right below it, the free edge nearest that point (105
 um, against 149 um from the west edge). The requirements fix edges for the data
 interfaces only, and an entry on the west edge would also stand at one end of
 the trunk. The
-ungated clock of the input, reset and gate-controller registers branches off
-before the root gate.
+ungated clock of the input, reset and gate-controller registers and of the
+L2 fill queue's entry gates branches off before the root gate.
 
 From the root gate a trunk runs to the four slice clock pins: one buffer beside
 the gate, and one midway between each pair of neighbouring slice pins, which
@@ -1152,7 +1152,7 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of release 1.3 (slice GDS ``66ae6bc3``, top GDS ``b2689237``). A
+of ``07c0241`` (slice GDS ``66ae6bc3``, top GDS ``e2ea7662``). A
 combinational cell counts to the unit of the registers its output reaches
 first; "ports" are cells that reach only output ports. The top's synthesis
 reads the slice's slow view, so its count follows the slice's layout.
@@ -1166,61 +1166,65 @@ reads the slice's slow view, so its count follows the slice's layout.
      - Placed
      - Added
    * - Backing store (``u_backing``)
-     - 5,126
-     - 6,047
-     - 921
+     - 4,946
+     - 6,056
+     - 1,110
    * - Register file (``u_regfile``)
-     - 4,144
-     - 4,375
-     - 231
+     - 4,145
+     - 4,334
+     - 189
    * - Output registers (``u_outputs``)
-     - 2,946
-     - 3,268
-     - 322
+     - 2,820
+     - 3,169
+     - 349
    * - Crossbar (``u_crossbar``)
-     - 2,602
-     - 3,276
-     - 674
+     - 2,524
+     - 3,476
+     - 952
    * - Delivery logic under the four slices
-     - 1,096
-     - 2,050
-     - 954
+     - 1,092
+     - 1,888
+     - 796
    * - L2 port with its fill queue (``u_l2``)
-     - 927
-     - 1,169
-     - 242
+     - 900
+     - 1,182
+     - 282
    * - Bank busy flags (``u_bank_busy``)
-     - 742
-     - 799
-     - 57
+     - 687
+     - 735
+     - 48
    * - Port logic
-     - 689
-     - 1,573
-     - 884
+     - 685
+     - 1,465
+     - 780
    * - Completion router (``u_cpl_router``)
-     - 594
-     - 729
-     - 135
+     - 568
+     - 722
+     - 154
    * - AXI4-Lite slave, input registers, gate controller, flush, resets
-     - 581
-     - 903
-     - 322
+     - 594
+     - 940
+     - 346
    * - Top, standard cells
-     - 19,447
-     - 24,189
-     - 4,742
+     - 18,961
+     - 23,967
+     - 5,006
 
-Of the 4,742 cells that placement adds to the top, 275 are hold buffers, 177
+Of the 5,006 cells that placement adds to the top, 733 are hold buffers, 299
 clock tree and delay cells, 1,480 port buffers, one scan lockup latch and
-2,952 repair cells (1,302 slew repair and 1,414 timing repair cells, 236
+2,631 repair cells (1,478 slew repair and 940 timing repair cells, 213
 remapped gates and copies of tie cells), less the synthesized buffers that
-repair removes. Three settings of the layout keep the
+repair removes. Up to 32 of the top's register bits share a clock gate, and
+the layout builds a tree under each of its 215 gates; at eight bits a gate
+synthesis gave 731 gates and 390 more cells. Three settings of the layout keep the
 repair to what the limits need (``runs/repair-census-1.rst``,
 ``runs/area-1.rst``). The router's repair of nets among the slices and the
 memories, which sharpens their edges against switching neighbours beyond any
 limit, is off; on the top of ``make-signoff-4`` it had put in 3,590 of
 4,194 slew repair cells. What switching neighbours then do to delay is
-measured and not repaired (``runs/crosstalk-2.rst``). Placement keeps no
+measured (``runs/crosstalk-2.rst``). At the top the ECO stage repairs the ends
+that it puts more than 50 ps under zero in setup or 20 ps in hold, on the
+extracted wires (``runs/queue-gates-1.rst``); the slice's layout leaves it. Placement keeps no
 buffers of its own, which it put in before its cells were spread (3,044 at
 the top, 1,652 in the slice). Each of
 the slice's 221 output buffers is the smallest of ``BUFx4f``, ``BUFx6f``,
@@ -1230,13 +1234,13 @@ the four slices, 8.5 to 41.6 fF), and is kept, since these buffers drive the
 top's long wires rather than the 10 fF of the slice's constraints. After
 routing, SLVT cells whose paths keep 60 ps (slice) or 80 ps (top) of setup
 slack at SS become LVT, one at a time, each kept while its paths keep 48 or
-65 ps. Slew repair
+65 ps; the top reads that slack with switching neighbours. Slew repair
 keeps 10% of the kit's limit of 320 ps in hand on global routes (repair to
 288 ps), because slews grow from global to detailed routes; the sign-off's
 slew check goes by the limit itself. The slice adds 1,973 to its 22,054
 synthesized cells: 203 hold buffers, 151 clock cells, 529 port buffers and
-1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 24,189 =
-120,297 cells. ``PENDING_ENTRIES`` stays at 16, its
+1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 23,967 =
+120,075 cells. ``PENDING_ENTRIES`` stays at 16, its
 value nearest the plan, since each further entry adds about 600 cells to every
 slice.
 

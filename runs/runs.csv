@@ -186,3 +186,22 @@ ci-7,09cdb19,both,CI beside make-signoff-7 (432 s),,,,,,,
 handoff-5,09cdb19,both,hand-off with model check and SDC check,,,,,,,
 release-slice-4,09cdb19,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
 release-cluster-5,09cdb19,hiz_cluster,whole sign-off --release,0.069,,0.003,0,0,4235.1,24189
+queue-gates-1,435d3ba,hiz_cluster,layout with the entry gates only (coupled -357/-38/-34 ps),0.054,,0.006,0,0,4226.7,24024
+queue-gates-2,435d3ba,hiz_cluster,ECO coupled round with a hold margin of -10 (1100 hold buffers),0.031,,0.006,0,0,4265.2,24657
+queue-gates-3,435d3ba,hiz_cluster,coupled leakage swaps and a hold margin of -15,0.030,,0.006,0,0,4265.4,24659
+queue-gates-4,773c0ba,hiz_cluster,floors in the clock uncertainty (-50 and -15),0.049,,0.006,0,0,4236.5,24182
+queue-gates-5,773c0ba,hiz_cluster,hold floor -20,,,,0,0,4230.8,24098
+queue-gates-6,07c0241,hiz_cluster,32 register bits a clock gate,0.063,,0.005,0,0,4185.3,23967
+queue-gates-7,07c0241,hiz_cluster,and placement density 0.7 (not kept),0.048,,0.006,0,0,4168.6,23700
+rel12-build-1,5e60e02,both,release 1.2 rebuilt byte for byte (top GDS 1769cc1f),,,,,,,23588
+crosstalk-5,5e60e02,both,coupled reading of release 1.2 again (top -0.197),,,,,,,
+repair-census-4,5e60e02,both,repair cells of release 1.2 (top 1180 slew 1435 timing),,,,,,,
+repair-census-5,09cdb19,both,repair cells of release 1.3 (top 1302 slew 1414 timing),,,,,,,
+power-ratios-12,5e60e02,both,power of release 1.2 with the new bench build (33.672 mW),,,,,,,
+power-ratios-13,09cdb19,both,power of release 1.3 with the new bench build (33.883 mW),,,,,,,
+crosstalk-6,07c0241,both,coupled reading (top -0.066/-0.019/-0.021; slice -0.122),,,,,,,
+repair-census-6,07c0241,both,repair cells by net (top 1478 slew 940 timing),,,,,,,
+clock-latency-9,07c0241,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
+power-ratios-14,07c0241,both,power ratios (33.374 mW),,,,,,,
+power-breakdown-4,07c0241,both,full-load power by unit group and Vt,,,,,,,
+record-cluster-7,07c0241,hiz_cluster,whole sign-off with --record (levels failed: slice sign-off older than the RTL),0.073,,0.002,0,0,4185.3,23967
