@@ -6,13 +6,13 @@ ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
 carries no signals. It contains four placed copies of the hardened partition
 ``hiz_slice``. Ports, formats and the register map are given in
 *Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
-The figures below are taken from the routed layouts of release 1.3 (slice GDS
-``66ae6bc3``, top GDS ``b2689237``) and from the sign-off runs on them
-(``signoff-slice-full-6``, ``record-cluster-6``), except where another run is
+The figures below are taken from the routed layouts of release 1.4 (slice GDS
+``66ae6bc3``, top GDS ``e2ea7662``) and from the sign-off runs on them
+(``make-signoff-8``, ``record-cluster-7``), except where another run is
 named. The clock balance by corner quoted under Insertion delay is release
-1.1's (``clock-latency-5``); on these layouts ``clock-latency-8`` gives the
-top's ``clk`` registers 3.0, 5.9 and 6.7 ps before the slices' registers and
-the ``axi_clk`` registers 13.9, 7.5 and 2.0 ps before them at SS, TT and FF.
+1.1's (``clock-latency-5``); on these layouts ``clock-latency-9`` gives the
+top's ``clk`` registers 1.9, 5.3 and 6.6 ps before the slices' registers and
+the ``axi_clk`` registers 11.0, 6.4 and 1.3 ps before them at SS, TT and FF.
 
 Clocks
 ------
@@ -481,10 +481,11 @@ The sign-off's timing has no crosstalk or noise check, and the layout leaves
 the layout tool's noise cures off. What switching neighbours do to delay was
 measured with the layout tool's coupled reading, on the routed and extracted
 levels with the coupling capacitances of their parasitics, one corner a
-session (``make crosstalk``, runs ``crosstalk-1`` to ``crosstalk-4``). On
-release 1.3 every level misses in that reading (``crosstalk-4``: the top
--0.251 ns of setup at SS and -0.033 ns of hold at SS and FF, the slice -0.122,
--0.032 and -0.035 ns):
+session (``make crosstalk``, runs ``crosstalk-1`` to ``crosstalk-6``). The
+top's ECO stage repairs the ends that this reading puts more than 50 ps under
+zero in setup or 20 ps in hold. On release 1.4 every level still misses in
+that reading (``crosstalk-6``: the top -0.066 ns of setup at SS and -0.019
+and -0.021 ns of hold at SS and FF, the slice -0.122, -0.032 and -0.035 ns):
 late edges on the top's nets over the slices and memories and into their
 pins come 81 and 45 ps later at SS at the median (``crosstalk-1``), and the
 slice's own nets lose up to 177 ps. Three protections were tried and none was kept
