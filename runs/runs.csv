@@ -205,3 +205,16 @@ clock-latency-9,07c0241,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
 power-ratios-14,07c0241,both,power ratios (33.374 mW),,,,,,,
 power-breakdown-4,07c0241,both,full-load power by unit group and Vt,,,,,,,
 record-cluster-7,07c0241,hiz_cluster,whole sign-off with --record (levels failed: slice sign-off older than the RTL),0.073,,0.002,0,0,4185.3,23967
+bench-gates-1,435d3ba,both,make bench with the entry gates in the gate check (15 of 15 pass),,,,,,,
+mutg-1,435d3ba,both,make bench on a mutant without the not-full term (15 of 15 pass: survives),,,,,,,
+mutg-2,435d3ba,both,make bench on a mutant without the write-pointer term (14 of 15 fail),,,,,,,
+equiv-cluster-8,07c0241,hiz_cluster,top synthesis equal to the RTL (eqcheck),,,,,,,
+make-signoff-8,f38e7a5,both,make signoff from a clean checkout (sign-off PASS; own flat-timing check failed),0.073,,0.002,0,0,4185.3,23967
+scan-shift-8,f38e7a5,both,scan chains shift on the routed netlists,,,,,,,
+flat-timing-15,f38e7a5,both,flat timing met; the top's view 8.01 ps optimistic at FF (limit 8): failed,0.048,,0.006,,,,
+power-ratios-15,f38e7a5,both,power ratios in make-signoff-8 (33.374 mW),,,,,,,
+summary-figures-6,f38e7a5,both,IR per rail and Vt mix,,,,,,,
+ci-8,f38e7a5,both,CI beside make-signoff-8 (453 s),,,,,,,
+handoff-6,f38e7a5,both,hand-off with model check and SDC check,,,,,,,
+release-slice-5,f38e7a5,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
+release-cluster-6,f38e7a5,hiz_cluster,whole sign-off --release,0.073,,0.002,0,0,4185.3,23967
