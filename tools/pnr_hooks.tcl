@@ -53,3 +53,17 @@ proc coupling_capacitance {} {
   }
   return [list $wire_ff $coupled_ff]
 }
+
+# a change that can be taken back whole, its wiring with it: begin_change, then
+# end_change 1 keeps it and end_change 0 takes it back
+proc begin_change {} {
+  begin_trial
+}
+
+proc end_change {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
