@@ -198,6 +198,110 @@ foreach clock [lrange $BALANCED_CLOCKS 1 end] {
 close $report
 detailed_placement
 
+# Slew repair at placement puts a buffer before far sinks where a larger driver would
+# serve, and setup repair leaves these buffers where no path through them fails. Each
+# slew buffer that drives no other repair cell goes, one at a time, when its sinks then
+# stay within the limit with the driver as it is or at a larger size of its own kind
+# and threshold voltage, and the driver keeps its setup slack or the margin; else the
+# change is taken back (the hooks begin_change and end_change). Placement estimates read
+# long nets' slew at about 0.78 of the extracted wires (runs/queue-gates-1.rst, Slew
+# repair), so the limit here is that share of the slew that repair on global routes
+# keeps to.
+proc slew_repair_cell {inst} {
+  return [regexp {^(load_slew|rebuffer|split|wire|max_length)\d+$} [$inst getName]]
+}
+
+proc larger_sizes {cell} {
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9]+[a-z]*_ASAP7_75t_(R|L|SL)$} $cell -> base vt]} {
+    return [list $cell]
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {[string match *xp* $name] || [string match *x1p* $name]} {
+      continue
+    }
+    lappend sizes [list $name [get_property $lib_cell area]]
+  }
+  set sizes [lmap size [lsort -real -index 1 [lsort -unique -index 0 $sizes]] {lindex $size 0}]
+  set at [lsearch -exact $sizes $cell]
+  if {$at < 0} {
+    return [list $cell]
+  }
+  return [lrange $sizes $at end]
+}
+
+proc size_for_slew_buffers {limit margin} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match load_slew* [$inst getName]]} {
+      continue
+    }
+    set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [get_cells -of_objects $drivers]
+    set driver_inst [$block findInst [get_full_name $driver]]
+    if {[[$driver_inst getMaster] isBlock] || [slew_repair_cell $driver_inst] || [$driver_inst isDoNotTouch]
+        || [llength [get_pins -of_objects $driver -filter "direction == output"]] != 1} {
+      continue
+    }
+    set leaf 1
+    foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[slew_repair_cell [$block findInst [get_full_name [get_cells -of_objects $sink]]]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend candidates [list [$inst getName] [get_full_name $driver]]
+    }
+  }
+  set removed 0
+  set resized 0
+  foreach candidate $candidates {
+    lassign $candidate buffer driver_name
+    set driver [get_cells $driver_name]
+    set cell [get_cells -quiet $buffer]
+    if {[llength $cell] != 1} {
+      error "slew buffer $buffer is gone"
+    }
+    set pin [get_pins -of_objects $driver -filter "direction == output"]
+    set floor [expr {min([get_property $pin slack_max], $margin)}]
+    set kept [get_property $driver ref_name]
+    begin_change
+    remove_buffers $cell
+    set net [get_nets -of_objects $pin]
+    set done 0
+    foreach size [larger_sizes $kept] {
+      if {$size ne [get_property $driver ref_name]} {
+        replace_cell $driver $size
+      }
+      set slew 0.0
+      foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $sink slew_max])}]
+      }
+      if {$slew <= $limit && [get_property $pin slack_max] >= $floor} {
+        set done 1
+        break
+      }
+    }
+    end_change $done
+    if {$done} {
+      incr removed
+      if {[get_property $driver ref_name] ne $kept} {
+        incr resized
+      }
+    }
+  }
+  puts "slew buffers: [llength $candidates] at the ends of their trees, $removed taken out, $resized drivers made larger"
+}
+
 # the port budgets' reference registers again, on the balanced tree
 estimate_parasitics -placement
 setup_built_timing $::env(SDC_FILE)
@@ -206,6 +310,9 @@ setup_built_timing $::env(SDC_FILE)
 # here for latencies that routing then moves are never taken out
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
+if {[info exists SLEW_BUFFER_SIZING_PS]} {
+  size_for_slew_buffers $SLEW_BUFFER_SIZING_PS $SETUP_MARGIN
+}
 detailed_placement
 check_placement
 

@@ -110,6 +110,9 @@ set CAP_MARGIN 10
 set SETUP_MARGIN 25
 set HOLD_MARGIN 5
 set HOLD_REPAIR_STAGE eco
+# slew buffers that a larger driver replaces after the tree's setup repair go, on a
+# placement estimate of at most 0.78 x 288 ps
+set SLEW_BUFFER_SIZING_PS 225
 
 # each input port needs about 50 ps of hold buffering at SS, so hold buffers may
 # come to 40% of the cells
