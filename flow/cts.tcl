@@ -203,10 +203,10 @@ detailed_placement
 # slew buffer that drives no other repair cell goes, one at a time, when its sinks then
 # stay within the limit with the driver as it is or at a larger size of its own kind
 # and threshold voltage, and the driver keeps its setup slack or the margin; else the
-# change is taken back (the hooks begin_change and end_change). Placement estimates read
-# long nets' slew at about 0.78 of the extracted wires (runs/queue-gates-1.rst, Slew
-# repair), so the limit here is that share of the slew that repair on global routes
-# keeps to.
+# change is taken back (the hooks begin_change and end_change). Placement estimates
+# read long nets' slew at about 0.78 of the extracted wires (runs/queue-gates-1.rst,
+# Slew repair), so the limit here is that share of the slew that repair on global
+# routes keeps to.
 proc slew_repair_cell {inst} {
   return [regexp {^(load_slew|rebuffer|split|wire|max_length)\d+$} [$inst getName]]
 }
@@ -259,13 +259,14 @@ proc size_for_slew_buffers {limit margin} {
       }
     }
     if {$leaf} {
-      lappend candidates [list [$inst getName] [get_full_name $driver]]
+      lappend candidates [list [$inst getName] [get_full_name $driver] [[$driver_inst getMaster] isSequential]]
     }
   }
+  set leaves [dict create]
   set removed 0
   set resized 0
   foreach candidate $candidates {
-    lassign $candidate buffer driver_name
+    lassign $candidate buffer driver_name register
     set driver [get_cells $driver_name]
     set cell [get_cells -quiet $buffer]
     if {[llength $cell] != 1} {
@@ -274,6 +275,12 @@ proc size_for_slew_buffers {limit margin} {
     set pin [get_pins -of_objects $driver -filter "direction == output"]
     set floor [expr {min([get_property $pin slack_max], $margin)}]
     set kept [get_property $driver ref_name]
+    if {$register} {
+      set leaf [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "is_clock == 1"]]]
+      if {![dict exists $leaves $leaf]} {
+        dict set leaves $leaf [leaf_slew $leaf]
+      }
+    }
     begin_change
     remove_buffers $cell
     set net [get_nets -of_objects $pin]
@@ -299,7 +306,31 @@ proc size_for_slew_buffers {limit margin} {
       }
     }
   }
-  puts "slew buffers: [llength $candidates] at the ends of their trees, $removed taken out, $resized drivers made larger"
+  # a larger register loads a clock leaf that is already built: a leaf whose edge is
+  # now slower than before takes the smallest larger driver that restores it
+  set retimed 0
+  dict for {leaf before} $leaves {
+    if {[leaf_slew $leaf] <= $before} {
+      continue
+    }
+    set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+    foreach size [lrange [larger_sizes [get_property $leaf_driver ref_name]] 1 end] {
+      replace_cell $leaf_driver $size
+      if {[leaf_slew $leaf] <= $before} {
+        break
+      }
+    }
+    incr retimed
+  }
+  puts "slew buffers: [llength $candidates] at the ends of their trees, $removed taken out, $resized drivers made larger, $retimed clock leaves with larger drivers"
+}
+
+proc leaf_slew {leaf} {
+  set slew 0.0
+  foreach sink [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $sink slew_max])}]
+  }
+  return $slew
 }
 
 # the port budgets' reference registers again, on the balanced tree
