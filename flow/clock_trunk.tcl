@@ -376,3 +376,34 @@ proc meeting_registers {clock other} {
   }
   return [dict keys $pins]
 }
+
+# the larger sizes of a cell's own kind and threshold voltage, smallest first, from the
+# cell itself
+proc larger_sizes {cell} {
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9]+[a-z]*_ASAP7_75t_(R|L|SL)$} $cell -> base vt]} {
+    return [list $cell]
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {[string match *xp* $name] || [string match *x1p* $name]} {
+      continue
+    }
+    lappend sizes [list $name [get_property $lib_cell area]]
+  }
+  set sizes [lmap size [lsort -real -index 1 [lsort -unique -index 0 $sizes]] {lindex $size 0}]
+  set at [lsearch -exact $sizes $cell]
+  if {$at < 0} {
+    return [list $cell]
+  }
+  return [lrange $sizes $at end]
+}
+
+# the slowest edge at the sinks of a net
+proc leaf_slew {leaf} {
+  set slew 0.0
+  foreach sink [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $sink slew_max])}]
+  }
+  return $slew
+}

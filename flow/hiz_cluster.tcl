@@ -113,6 +113,9 @@ set HOLD_REPAIR_STAGE eco
 # slew buffers that a larger driver replaces after the tree's setup repair go, on a
 # placement estimate of at most 0.78 x 288 ps
 set SLEW_BUFFER_SIZING_PS 225
+# register clock pins at SS after the ECO's repairs: on the layout of 7c3062e a pin of
+# 82.9 ps at SS read 68.1 ps at TT, where the sign-off allows 60, so 70 at SS is about 57
+set CLOCK_PIN_SLEW_PS 70
 
 # each input port needs about 50 ps of hold buffering at SS, so hold buffers may
 # come to 40% of the cells
