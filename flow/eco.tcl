@@ -119,6 +119,36 @@ if {[info exists XTALK_SETUP_FLOOR]} {
   set coupled_round 1
 }
 
+# Clock leaves on the extracted wires: setup repair and larger drivers make registers
+# larger behind the built tree, which slows its leaves. A leaf whose register clock
+# pins read over CLOCK_PIN_SLEW_PS at SS takes the smallest larger driver that brings
+# it within, ahead of the repair rounds, which then repair what the faster leaf moves.
+if {[info exists CLOCK_PIN_SLEW_PS]} {
+  set slow_leaves [dict create]
+  foreach clock_pin [all_registers -clock_pins] {
+    set clock_slew [get_property $clock_pin slew_max]
+    if {$clock_slew ne "" && $clock_slew > $CLOCK_PIN_SLEW_PS} {
+      dict set slow_leaves [get_full_name [get_nets -of_objects $clock_pin]] 1
+    }
+  }
+  if {[dict size $slow_leaves]} {
+    global_route -start_incremental
+    foreach leaf [dict keys $slow_leaves] {
+      set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+      set before [get_property $leaf_driver ref_name]
+      foreach size [lrange [larger_sizes $before] 1 end] {
+        replace_cell $leaf_driver $size
+        if {[leaf_slew $leaf] <= $CLOCK_PIN_SLEW_PS} {
+          break
+        }
+      }
+      lappend retrimmed [get_full_name $leaf_driver]
+      puts [format "clock leaf %s: driver %s from %s, %.1f ps at SS" $leaf [get_property $leaf_driver ref_name] $before [leaf_slew $leaf]]
+    }
+    route_changes eco_leaves
+  }
+}
+
 # extraction drops the router's patches, so a routed database that meets timing and keeps
 # its clock goes on as it was read
 if {![missed] && [llength $retrimmed] == 0 && !$coupled_round} {
@@ -154,36 +184,6 @@ for {set round 1} {$round <= $ECO_ROUNDS && ([missed] || ($round == 1 && [llengt
   extract_for_timing eco_$round
   file copy -force $build_dir/eco_$round.spef $build_dir/eco.spef
   puts "eco round $round: setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
-}
-
-# Clock leaves on the extracted wires: setup repair and larger drivers make registers
-# larger behind the built tree, which slows its leaves. A leaf whose register clock
-# pins read over CLOCK_PIN_SLEW_PS at SS (the SS edge that meets the tree's 60 ps at
-# TT, as the sign-off reads it) takes the smallest larger driver that brings it within.
-if {[info exists CLOCK_PIN_SLEW_PS]} {
-  set slow_leaves [dict create]
-  foreach clock_pin [all_registers -clock_pins] {
-    set clock_slew [get_property $clock_pin slew_max]
-    if {$clock_slew ne "" && $clock_slew > $CLOCK_PIN_SLEW_PS} {
-      dict set slow_leaves [get_full_name [get_nets -of_objects $clock_pin]] 1
-    }
-  }
-  if {[dict size $slow_leaves]} {
-    global_route -start_incremental
-    foreach leaf [dict keys $slow_leaves] {
-      set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
-      set before [get_property $leaf_driver ref_name]
-      foreach size [lrange [larger_sizes $before] 1 end] {
-        replace_cell $leaf_driver $size
-        if {[leaf_slew $leaf] <= $CLOCK_PIN_SLEW_PS} {
-          break
-        }
-      }
-      puts [format "clock leaf %s: driver %s from %s, %.1f ps at SS" $leaf [get_property $leaf_driver ref_name] $before [leaf_slew $leaf]]
-    }
-    route_changes eco_leaves
-    file copy -force $build_dir/eco_leaves.spef $build_dir/eco.spef
-  }
 }
 
 write_db $build_dir/7_eco.odb

@@ -113,9 +113,10 @@ set HOLD_REPAIR_STAGE eco
 # slew buffers that a larger driver replaces after the tree's setup repair go, on a
 # placement estimate of at most 0.78 x 288 ps
 set SLEW_BUFFER_SIZING_PS 225
-# register clock pins at SS after the ECO's repairs: on the layout of 7c3062e a pin of
-# 82.9 ps at SS read 68.1 ps at TT, where the sign-off allows 60, so 70 at SS is about 57
-set CLOCK_PIN_SLEW_PS 70
+# register clock pins at SS on the ECO's extracted wires: the sign-off allows 60 ps at
+# TT, and a wire-led edge changes little from SS to TT (68.1 to 60.8 ps on
+# u_gate_ctrl.hold[2][0] at 360558a), so 63 at SS
+set CLOCK_PIN_SLEW_PS 63
 
 # each input port needs about 50 ps of hold buffering at SS, so hold buffers may
 # come to 40% of the cells
