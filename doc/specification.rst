@@ -1152,7 +1152,7 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of ``07c0241`` (slice GDS ``66ae6bc3``, top GDS ``e2ea7662``). A
+of ``8c5a126`` (slice GDS ``66ae6bc3``, top GDS ``9501d2ce``). A
 combinational cell counts to the unit of the registers its output reaches
 first; "ports" are cells that reach only output ports. The top's synthesis
 reads the slice's slow view, so its count follows the slice's layout.
@@ -1167,54 +1167,60 @@ reads the slice's slow view, so its count follows the slice's layout.
      - Added
    * - Backing store (``u_backing``)
      - 4,946
-     - 6,056
-     - 1,110
+     - 5,909
+     - 963
    * - Register file (``u_regfile``)
      - 4,145
-     - 4,334
-     - 189
+     - 4,295
+     - 150
    * - Output registers (``u_outputs``)
      - 2,820
-     - 3,169
-     - 349
+     - 3,229
+     - 409
    * - Crossbar (``u_crossbar``)
      - 2,524
-     - 3,476
-     - 952
+     - 3,250
+     - 726
    * - Delivery logic under the four slices
      - 1,092
-     - 1,888
-     - 796
+     - 1,875
+     - 783
    * - L2 port with its fill queue (``u_l2``)
      - 900
-     - 1,182
-     - 282
+     - 1,141
+     - 241
    * - Bank busy flags (``u_bank_busy``)
      - 687
-     - 735
-     - 48
+     - 718
+     - 31
    * - Port logic
      - 685
-     - 1,465
-     - 780
+     - 1,451
+     - 766
    * - Completion router (``u_cpl_router``)
      - 568
-     - 722
-     - 154
+     - 727
+     - 159
    * - AXI4-Lite slave, input registers, gate controller, flush, resets
      - 594
-     - 940
-     - 346
+     - 882
+     - 288
    * - Top, standard cells
      - 18,961
-     - 23,967
-     - 5,006
+     - 23,477
+     - 4,516
 
-Of the 5,006 cells that placement adds to the top, 733 are hold buffers, 299
+Of the 4,516 cells that placement adds to the top, 544 are hold buffers, 299
 clock tree and delay cells, 1,480 port buffers, one scan lockup latch and
-2,631 repair cells (1,478 slew repair and 940 timing repair cells, 213
+2,334 repair cells (1,176 slew repair and 939 timing repair cells, 219
 remapped gates and copies of tie cells), less the synthesized buffers that
-repair removes. Up to 32 of the top's register bits share a clock gate, and
+repair removes. After the clock tree's setup repair, the top takes out each
+slew buffer at the end of its tree whose sinks a larger driver of the same
+kind and threshold voltage keeps within 225 ps on placement estimates (0.78 of
+the 288 ps that repair on global routes keeps to), while the driver keeps its
+setup slack or 25 ps; 585 of 696 went, and repair on global routes put about
+630 back. Clock leaves that larger registers slow take larger drivers
+(``runs/queue-gates-2.rst``). Up to 32 of the top's register bits share a clock gate, and
 the layout builds a tree under each of its 215 gates; at eight bits a gate
 synthesis gave 731 gates and 390 more cells. Three settings of the layout keep the
 repair to what the limits need (``runs/repair-census-1.rst``,
@@ -1239,8 +1245,8 @@ keeps 10% of the kit's limit of 320 ps in hand on global routes (repair to
 288 ps), because slews grow from global to detailed routes; the sign-off's
 slew check goes by the limit itself. The slice adds 1,973 to its 22,054
 synthesized cells: 203 hold buffers, 151 clock cells, 529 port buffers and
-1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 23,967 =
-120,075 cells. ``PENDING_ENTRIES`` stays at 16, its
+1,201 repair cells. The placed cluster is therefore 4 x 24,027 + 23,477 =
+119,585 cells. ``PENDING_ENTRIES`` stays at 16, its
 value nearest the plan, since each further entry adds about 600 cells to every
 slice.
 

@@ -218,3 +218,21 @@ ci-8,f38e7a5,both,CI beside make-signoff-8 (453 s),,,,,,,
 handoff-6,f38e7a5,both,hand-off with model check and SDC check,,,,,,,
 release-slice-5,f38e7a5,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
 release-cluster-6,f38e7a5,hiz_cluster,whole sign-off --release,0.073,,0.002,0,0,4185.3,23967
+queue-gates-8,63e2b4c,hiz_cluster,global-route setup repair with -few_cells (not kept),0.078,,0.006,0,0,4188.8,23851
+queue-gates-9,63e2b4c,hiz_cluster,clock-balance tolerance 2 ps (not kept; own view check 10.0 ps at SS),0.072,,0.006,0,0,4143.6,23538
+queue-gates-10,63e2b4c,hiz_cluster,global-route setup repair without buffering (not kept),0.068,,0.005,0,0,4174.4,24124
+queue-gates-11,b5b61b7,hiz_cluster,slew buffers to larger drivers (sign-off clock check failed: 6 pins 67.9 ps at TT),0.078,,0.006,0,0,4120.0,23184
+record-cluster-8,b5b61b7,hiz_cluster,sign-off with --record on queue-gates-11 (stopped after clocks failed),,,,,,,
+queue-gates-12,b5b61b7,hiz_cluster,registers kept at their size (not kept),0.077,,0.006,0,0,4159.0,23991
+queue-gates-13,b5b61b7,hiz_cluster,larger registers within the tree's slowest clock edge (rejected none; same as -11),0.078,,0.006,0,0,4120.0,23184
+queue-gates-14,7c3062e,hiz_cluster,clock leaves of larger registers take larger drivers (clocks: 1 pin 68.1 ps at TT),0.080,,0.006,0,0,4144.1,23479
+queue-gates-15,360558a,hiz_cluster,ECO clock leaves over 70 ps at SS (clocks: 1 pin 60.8 ps at TT),0.080,,0.006,0,0,4144.2,23479
+queue-gates-16,8c5a126,hiz_cluster,ECO clock leaves over 63 ps at SS ahead of the repair rounds (kept),0.080,,0.006,0,0,4144.2,23477
+clocks-check-3,8c5a126,hiz_cluster,sign-off clocks slack electrical only (pass),0.087,,0.004,,,,
+slice-full-7,b5b61b7,hiz_slice,whole sign-off (SIGNOFF PASS; slice GDS unchanged),0.055,,0.005,0,0,4075.9,24027
+record-cluster-9,8c5a126,hiz_cluster,whole sign-off with --record (SIGNOFF PASS; levels among them),0.087,,0.004,0,0,4144.2,23477
+flat-timing-16,8c5a126,both,flat timing met; the top's view 6.4 ps at SS and 3.5 ps at FF (limit 8),0.048,,0.006,,,,
+repair-census-7,8c5a126,both,repair cells by net (top 1176 slew 939 timing),,,,,,,
+power-ratios-16,8c5a126,both,power ratios (33.309 mW),,,,,,,
+crosstalk-7,8c5a126,both,coupled reading (top -0.088/-0.020/-0.020; slice -0.122),,,,,,,
+clock-latency-10,8c5a126,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,

@@ -14,18 +14,18 @@ hiz_cluster,bench_quarter_slice_quads_per_clock,1
 hiz_cluster,bench_ram_accesses_per_clock,0
 hiz_cluster,bench_regfile_accesses_per_clock,24
 hiz_cluster,bench_slice_quads_per_clock,1
-hiz_cluster,cell_area_um2,4185.35
+hiz_cluster,cell_area_um2,4144.19
 hiz_cluster,core_area_um2,30910.1
 hiz_cluster,die_area_um2,75415.8
 hiz_cluster,excepted_endpoints,0
 hiz_cluster,exceptions,4
-hiz_cluster,hold_slack_ns,0.002181
+hiz_cluster,hold_slack_ns,0.003838
 hiz_cluster,period_ns,1.111
-hiz_cluster,power_mw,176.221
-hiz_cluster,setup_slack_ns,0.072591
+hiz_cluster,power_mw,176.147
+hiz_cluster,setup_slack_ns,0.087437
 hiz_cluster,synth_cells,18961
 hiz_cluster,timed_endpoints,33208
-hiz_cluster,wire_length_um,553337
+hiz_cluster,wire_length_um,551724
 hiz_slice,bench_amb_quads_per_clock,1
 hiz_slice,bench_bundle_hit_latency_clocks,11
 hiz_slice,bench_cycles,9738
