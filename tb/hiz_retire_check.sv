@@ -13,6 +13,10 @@ module hiz_retire_order #(
   input logic [ENTRIES-1:0] valid,
   input logic [INDEX_W-1:0] start
 );
+  // the bench's time unit and precision, so that the 1 ps wait below is 1 ps in every simulator
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import hiz_scoreboard_pkg::*;
 
   int                 own_start = 0;
