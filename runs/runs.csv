@@ -236,3 +236,4 @@ repair-census-7,8c5a126,both,repair cells by net (top 1176 slew 939 timing),,,,,
 power-ratios-16,8c5a126,both,power ratios (33.309 mW),,,,,,,
 crosstalk-7,8c5a126,both,coupled reading (top -0.088/-0.020/-0.020; slice -0.122),,,,,,,
 clock-latency-10,8c5a126,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
+bench-4state-1,9d23a86,hiz_cluster,four-state build of the 15 bench runs with both white-box checks (15 passed),,,,,,,
