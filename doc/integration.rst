@@ -6,13 +6,14 @@ ASAP7. Its signal routing goes up to M7, and its supply mesh on M8 and M9
 carries no signals. It contains four placed copies of the hardened partition
 ``hiz_slice``. Ports, formats and the register map are given in
 *Quadrille-HIZ interface*, and the design in *Quadrille-HIZ specification*.
-The figures below are taken from the routed layouts of release 1.4 (slice GDS
-``66ae6bc3``, top GDS ``e2ea7662``) and from the sign-off runs on them
-(``make-signoff-8``, ``record-cluster-7``), except where another run is
+The figures below are taken from the routed layouts of release 1.5 (slice GDS
+``66ae6bc3``, top GDS ``9501d2ce``) and from the sign-off runs on them
+(``make-signoff-9``, ``record-cluster-9``), except where another run is
 named. The clock balance by corner quoted under Insertion delay is release
-1.1's (``clock-latency-5``); on these layouts ``clock-latency-9`` gives the
-top's ``clk`` registers 1.9, 5.3 and 6.6 ps before the slices' registers and
-the ``axi_clk`` registers 11.0, 6.4 and 1.3 ps before them at SS, TT and FF.
+1.1's (``clock-latency-5``); on these layouts ``clock-latency-10`` gives the
+top's ``clk`` registers 1.1 ps after and 2.4 and 3.5 ps before the slices'
+registers and the ``axi_clk`` registers 11.5, 6.7 and 1.5 ps before them at
+SS, TT and FF.
 
 Clocks
 ------
@@ -270,9 +271,9 @@ port registers gains or loses that difference from its budget. In
 ``record-cluster-3`` the 1,714 ``clk`` port registers lie within 15.8, 12.3
 and 11.8 ps of their mean at SS, TT and FF (the sign-off allows 55.5 ps), and
 the 89 ``axi_clk`` port registers within 3.6, 3.2 and 3.2 ps. In flat
-timing (``flat-timing-12``, in ``make-signoff-6``) the port paths meet setup
-by 0.254 ns and hold by 0.028 ns at SS, and setup by 0.262 ns and hold by
-0.002 ns at FF.
+timing (``flat-timing-17``, in ``make-signoff-9``) the port paths meet setup
+by 0.175 ns and hold by 0.017 ns at SS, and setup by 0.245 ns and hold by
+0.006 ns at FF.
 The hand-off's constraints give each corner's reference register by name, one
 SDC for each mode and corner, since the register nearest the mean differs
 between corners.
@@ -402,15 +403,15 @@ drop).
    * - Top, with the slices' current
      - 1.8%
      - 1.30% on ``VDD``, 1.25% on ``VSS``
-     - ``record-cluster-3``
+     - ``make-signoff-9``
    * - Slice
      - 0.6%
      - 0.33% on ``VDD``, 0.30% on ``VSS``
-     - ``record-slice-3``
+     - ``make-signoff-9``
    * - Both, at 1.25 times the full-load power
      - 3%
-     - 2.03% on ``VDD``, 1.93% on ``VSS``
-     - ``summary-figures-3``
+     - 2.03% on ``VDD``, 1.94% on ``VSS``
+     - ``summary-figures-7``
 
 The top's worst points lie where its M7 straps join the supply pins of the
 westmost slice.
@@ -481,11 +482,11 @@ The sign-off's timing has no crosstalk or noise check, and the layout leaves
 the layout tool's noise cures off. What switching neighbours do to delay was
 measured with the layout tool's coupled reading, on the routed and extracted
 levels with the coupling capacitances of their parasitics, one corner a
-session (``make crosstalk``, runs ``crosstalk-1`` to ``crosstalk-6``). The
+session (``make crosstalk``, runs ``crosstalk-1`` to ``crosstalk-7``). The
 top's ECO stage repairs the ends that this reading puts more than 50 ps under
-zero in setup or 20 ps in hold. On release 1.4 every level still misses in
-that reading (``crosstalk-6``: the top -0.066 ns of setup at SS and -0.019
-and -0.021 ns of hold at SS and FF, the slice -0.122, -0.032 and -0.035 ns):
+zero in setup or 20 ps in hold. On release 1.5 every level still misses in
+that reading (``crosstalk-7``: the top -0.088 ns of setup at SS and -0.020
+and -0.020 ns of hold at SS and FF, the slice -0.122, -0.032 and -0.035 ns):
 late edges on the top's nets over the slices and memories and into their
 pins come 81 and 45 ps later at SS at the median (``crosstalk-1``), and the
 slice's own nets lose up to 177 ps. Three protections were tried and none was kept

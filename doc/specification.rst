@@ -1152,7 +1152,7 @@ its synthesized logic alone. Placement adds port buffers, hold buffers, clock
 cells and repair buffers to both levels, and most of all to the top, whose
 long nets run beside and over the slices. The table gives the top's cells by
 unit, synthesized and as placed, from ``scripts/cell_table.py`` on the layouts
-of ``8c5a126`` (slice GDS ``66ae6bc3``, top GDS ``9501d2ce``). A
+of release 1.5 (slice GDS ``66ae6bc3``, top GDS ``9501d2ce``). A
 combinational cell counts to the unit of the registers its output reaches
 first; "ports" are cells that reach only output ports. The top's synthesis
 reads the slice's slow view, so its count follows the slice's layout.

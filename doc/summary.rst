@@ -3,8 +3,8 @@ Quadrille-HIZ hand-off summary
 
 Quadrille-HIZ is handed over as the routed top ``hiz_cluster`` with four
 copies of the hardened slice ``hiz_slice``, in ASAP7 at 900 MHz. The figures
-below come from the routed layouts of release 1.4 (slice GDS ``66ae6bc3``,
-top GDS ``e2ea7662``), which ``make-signoff-8`` rebuilt and signed off, and
+below come from the routed layouts of release 1.5 (slice GDS ``66ae6bc3``,
+top GDS ``9501d2ce``), which ``make-signoff-9`` rebuilt and signed off, and
 name their runs, whose records are in ``runs/``. The limits are those of *Quadrille-HIZ specification*, section
 Targets and budgets.
 
@@ -12,16 +12,16 @@ Static IR drop
 --------------
 
 Worst static drop per rail at the full-load workload's power, from the whole
-sign-off runs of release 1.4 (``make summary-figures``, run
-``summary-figures-6``, on the reports of the two sign-off runs of
-``make-signoff-8``). The two levels' drops add on the path from bump to
+sign-off runs of release 1.5 (``make summary-figures``, run
+``summary-figures-7``, on the reports of the two sign-off runs of
+``make-signoff-9``). The two levels' drops add on the path from bump to
 cell rail.
 
 ==========================  ==========  ==========  =========
 Level                       ``VDD``     ``VSS``     Share
 ==========================  ==========  ==========  =========
 Slice                       0.326%      0.303%      0.6%
-Top                         1.294%      1.248%      1.8%
+Top                         1.295%      1.248%      1.8%
 Sum                         1.621%      1.551%      2.4%
 Sum at 1.25 x full load     2.026%      1.938%      3%
 ==========================  ==========  ==========  =========
@@ -38,7 +38,7 @@ Power
 
 Power at the typical corner (TT, 0.7 V, 25 C) from the testbench's activity on
 both routed netlists with their parasitics (``make power-ratios``, run
-``power-ratios-14``). Full load is four quads per clock, every one a hit with a
+``power-ratios-17``). Full load is four quads per clock, every one a hit with a
 metadata write. Macro power is **an estimate**: the enable count of each of
 the 24 register files and memories in the window, times the specification's
 figure at one access every clock (1.2 mW for a 128x64 register file, 2.4 mW for
@@ -47,16 +47,16 @@ a 256x128 memory).
 =============  ===========  ==================  ==========
 Load           Cells (mW)   Macros (mW, est.)   Total (mW)
 =============  ===========  ==================  ==========
-Full load      33.374       28.800              62.174
-Quarter load   10.822       7.200               18.022
-Idle           0.690        0.000               0.690
+Full load      33.309       28.800              62.109
+Quarter load   10.777       7.200               17.977
+Idle           0.701        0.000               0.701
 =============  ===========  ==================  ==========
 
 ==========================================  =========  ==================
 Ratio                                       Limit      Measured
 ==========================================  =========  ==================
 Idle standard-cell power / full load        15%        2.1%
-Quarter load / full load, total (est.)      40%        29.0%
+Quarter load / full load, total (est.)      40%        28.9%
 Quarter load / full load, standard cells    40%        32.4%
 Idle clocks with a macro enabled            none       0 of 1,500 clocks
 ==========================================  =========  ==================
@@ -65,32 +65,33 @@ Vt mix
 ------
 
 Placed cells of the routed netlists without fill, decap and tap cells
-(``make summary-figures``, run ``summary-figures-6``). The cluster is four
+(``make summary-figures``, run ``summary-figures-7``). The cluster is four
 slices and the top.
 
 ===========  ========  ========  ========  ========  =========
 Level        RVT       LVT       SLVT      Cells     SLVT
 ===========  ========  ========  ========  ========  =========
 Slice        19,024    4,153     850       24,027    3.5%
-Top          20,352    2,560     1,055     23,967    4.4%
-Cluster      96,448    19,172    4,455     120,075   3.7%
+Top          19,904    2,551     1,022     23,477    4.4%
+Cluster      96,000    19,163    4,422     119,585   3.7%
 ===========  ========  ========  ========  ========  =========
 
-The limit is SLVT on at most 28% of cells. Of the cluster's 33.4 mW of
-standard cells at full load, the top takes 7.8 mW (0.13 mW of it the L2
-port with its fill queue, ``power-breakdown-4``) and each slice 6.4 mW,
+The limit is SLVT on at most 28% of cells. Of the cluster's 33.3 mW of
+standard cells at full load, the top takes 7.7 mW (0.13 mW of it the L2
+port with its fill queue, ``power-breakdown-5``, whose top total is 0.11%
+off the level's, so that run failed its own sum check) and each slice 6.4 mW,
 against the target of 32.70 mW; in release 1.0's successor
 (``power-ratios-5``) they took 8.1 and 6.2 mW of 32.7 mW. The slices' clock
-trees stay larger than there, and no change in releases 1.2 and 1.3 brought them back
+trees stay larger than there, and no release since has brought them back
 (``runs/power-recovery-1.rst``).
 
 Crosstalk
 ---------
 
 The sign-off has no crosstalk check. The layout tool's coupled reading of the
-routed levels (``make crosstalk``, run ``crosstalk-6``) misses at both
-levels: worst setup at SS -0.066 ns at the top and -0.122 ns in the slice,
-worst hold -0.019 and -0.021 ns at the top and -0.032 and -0.035 ns in the
+routed levels (``make crosstalk``, run ``crosstalk-7``) misses at both
+levels: worst setup at SS -0.088 ns at the top and -0.122 ns in the slice,
+worst hold -0.020 and -0.020 ns at the top and -0.032 and -0.035 ns in the
 slice at SS and FF. The top's ECO stage repairs ends more than 50 ps under
 zero in setup and 20 ps in hold in that reading (``runs/queue-gates-1.rst``);
 of three protections tried before, none was kept (``runs/crosstalk-2.rst``).

@@ -237,3 +237,13 @@ power-ratios-16,8c5a126,both,power ratios (33.309 mW),,,,,,,
 crosstalk-7,8c5a126,both,coupled reading (top -0.088/-0.020/-0.020; slice -0.122),,,,,,,
 clock-latency-10,8c5a126,hiz_cluster,clock insertion delays at SS TT FF,,,,,,,
 bench-4state-1,9d23a86,hiz_cluster,four-state build of the 15 bench runs with both white-box checks (15 passed),,,,,,,
+make-signoff-9,cd43781,both,make signoff from a clean checkout (SIGNOFF PASS at both levels; own checks passed; exit 0 in 76 min),0.087,,0.004,0,0,4144.2,23477
+scan-shift-9,cd43781,both,scan chains shift on the routed netlists,,,,,,,
+flat-timing-17,cd43781,both,flat timing met; the top's view 6.4 ps at SS and 3.5 ps at FF (limit 8),0.048,,0.006,,,,
+power-ratios-17,cd43781,both,power ratios in make-signoff-9 (33.309 mW),,,,,,,
+summary-figures-7,cd43781,both,IR per rail and Vt mix,,,,,,,
+power-breakdown-5,cd43781,both,full-load power by unit group and Vt (failed: top cells sum 0.11% over the level's total),,,,,,,
+ci-9,e3aa8c2,both,CI beside make-signoff-9 (635 s),,,,,,,
+handoff-7,cd43781,both,hand-off with model check and SDC check,,,,,,,
+release-slice-6,cd43781,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
+release-cluster-7,cd43781,hiz_cluster,whole sign-off --release,0.087,,0.004,0,0,4144.2,23477
