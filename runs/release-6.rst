@@ -124,7 +124,16 @@ power ratios) failed: the top's cells add up to 7.7566 mW, 0.0086 mW (0.11%)
 over the top's share of the tool's own total, 7.7480 mW, and the check allows
 0.1%. The excess is in internal power (4.2269 against 4.2193 mW) and leakage
 (0.0305 against 0.0296 mW); each slice's cells add up to its own figure
-exactly. It is listed as open in the README. By that breakdown the L2 port
+exactly. The gap lies in the power tool's own figures: in the one call that
+gives both, its total (142.9370 mW) is 0.0087 mW below the sum of its groups
+(sequential 13.4219, combinational 6.3914, clock 13.5041, macro 109.6282:
+142.9456 mW), and the sum over every instance equals the groups' sum. The
+breakdown takes the top as what the slices and macros leave of the total, so
+the top carries the gap. A run of the breakdown on release 1.4's layout in the
+working tree shows the same gap (0.0087 mW, total 143.0023 against groups
+143.0110). Which instances the total leaves out was not found; the check and
+its allowance are unchanged, and the failure is listed as open in the
+README. By that breakdown the L2 port
 unit reads 0.135 mW at full load.
 
 Release runs
