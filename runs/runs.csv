@@ -247,3 +247,4 @@ ci-9,e3aa8c2,both,CI beside make-signoff-9 (635 s),,,,,,,
 handoff-7,cd43781,both,hand-off with model check and SDC check,,,,,,,
 release-slice-6,cd43781,hiz_slice,whole sign-off --release,0.055,,0.005,0,0,4075.9,24027
 release-cluster-7,cd43781,hiz_cluster,whole sign-off --release,0.087,,0.004,0,0,4144.2,23477
+ci-10,dd82c99,both,CI on a clean clone of main with an empty environment (567 s),,,,,,,
